@@ -1,0 +1,26 @@
+{
+  "top": "turriff_qr",
+  "files": ["rtl/common/*.v", "rtl/tile/*.v", "rtl/top/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "axi_aclk", "period_ns": 2.352, "target_ns": 2.352}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "turriff_qr_tb",
+    "files": ["tb/turriff_qr_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/qr.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/turriff_qr/config.mk", "sdc": ["flow/turriff_qr/func.sdc"]},
+  "goal": {"figure": "bench_trailing_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

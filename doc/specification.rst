@@ -1,0 +1,402 @@
+Turriff-QR specification
+========================
+
+Turriff-QR factors one 32-column panel of an FP32 matrix of up to 512 rows by
+Householder reflections, forms the compact WY factor T, and applies the block
+reflector to trailing blocks of 16 columns that are streamed through it. The
+accelerator runs the right-looking loop over panels and keeps the matrix in its
+scratchpad. The block is built in ASAP7 at 850 MHz as two hardened levels: eight
+copies of the row tile ``qr_tile`` and the top ``turriff_qr``.
+
+The ports and registers are specified in the interface document. This document
+gives the function, the arithmetic, the schedule and the implementation plan.
+
+Operation
+---------
+
+The host writes the job registers over AXI4-Lite and then writes START. Two jobs
+exist.
+
+A panel job reads the active submatrix, ROWS rows by 32 columns, from the
+matrix-in stream. It factors the panel and writes the factored panel (R on and
+above the diagonal, V below it) to the results-out stream, followed by the 32 by
+32 upper triangular T. The V and T of the last panel job stay in the tiles.
+
+An update job reads NBLK trailing blocks of ROWS rows by 16 columns and writes
+each block back as Q^T C = C - V T^T V^T C, using the V and T left by the last
+panel job. Its ROWS must equal that panel job's ROWS.
+
+ROWS is a multiple of 32 from 32 to 512. NBLK is 1 to 65535. The host pads a
+matrix of other sizes with zero rows and columns, which leaves R unchanged. A
+START is refused, and the ERROR flag is set, when ROWS or NBLK is illegal, when a
+job is running, or when an update job has no matching panel (none since the core
+reset, or one of another ROWS).
+
+Data layout
+-----------
+
+Both streams carry column-major FP32 data, 16 consecutive rows of one column per
+512-bit beat. Bits ``[32w+31:32w]`` of a beat hold row ``16b + w`` of the column,
+where b is the beat's index within the column. A column takes ROWS/16 beats.
+
+Row r belongs to tile ``t = (r >> 1) & 7``, as element ``e = r & 1`` of the local
+row pair ``p = r >> 4``. Each beat therefore gives every tile one 64-bit word, the
+row pair p = b, with element 0 in bits ``[31:0]`` and element 1 in bits
+``[63:32]``. A tile holds NP = ROWS/16 row pairs.
+
+Panel job streams:
+
+* matrix-in: columns 0 to 31, ROWS/16 beats each (32 x ROWS/16 beats).
+* results-out: columns 0 to 31 of the factored panel, then columns 0 to 31 of T,
+  two beats each (rows 0 to 31, zero below the diagonal).
+
+Update job streams: block n in, columns 0 to 15, and block n out in the same order.
+
+Arithmetic
+----------
+
+Formats
+~~~~~~~
+
+Data in memory and on the streams is IEEE 754 binary32 (FP32). Arithmetic is done
+in a wide format with the FP32 significand and a 10-bit exponent, 34 bits in all:
+
+=========  ==========  ===========================================
+bits       field       meaning
+=========  ==========  ===========================================
+[33]       sign
+[32:23]    exponent    bias 511; 0 is zero, 1023 is infinity or NaN
+[22:0]     fraction    hidden one for exponents 1 to 1022
+=========  ==========  ===========================================
+
+The canonical NaN is ``0_1111111111_10000000000000000000000`` in the wide format
+and 0x7FC00000 in FP32. A zero produced by any unit has a zero fraction.
+
+Conversion from FP32 is exact: a zero or subnormal input becomes zero with its
+sign, infinity stays infinity, any NaN becomes the canonical NaN, and other
+exponents gain 384. Conversion to FP32 (written ``fp32(x)``) keeps the sign, maps
+a NaN to the canonical NaN, and sends an unbiased exponent above 127 to infinity
+(overflow) and one below -126 to zero (flush). Because the significand already has
+24 bits, the conversion never rounds.
+
+Fused multiply-add
+~~~~~~~~~~~~~~~~~~
+
+``fma(a, b, c)`` is IEEE 754 fusedMultiplyAdd in the wide format with round to
+nearest even: the exact value a x b + c is rounded once to a 24-bit significand.
+After rounding, an unbiased exponent above 511 gives infinity and one below -510
+gives zero with the sign of the rounded result. Special cases follow IEEE 754: any
+NaN operand gives the canonical NaN, infinity times zero gives it, and so does the
+sum of opposite infinities. An exact zero sum is +0 unless both the product and c
+are -0.
+
+Every other operation is an fma:
+
+* a product ``mul(a, b) = fma(a, b, -0)``,
+* a sum ``add(a, b) = fma(a, 1.0, b)``,
+* a negation flips the sign bit alone.
+
+Every accumulation starts from -0, so its first step is the rounded product.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(s)`` takes a positive, finite, nonzero wide value s with unbiased exponent
+E and integer significand M (24 bits, 2^23 <= M < 2^24). It works on unsigned
+integers, and every right shift truncates.
+
+#. Split E = 2h + q with q in {0, 1}, and set X = M << q (X / 2^23 lies in [1, 4)).
+#. Table: i = X >> 18 (32 to 127) and
+   ``y0 = (isqrt(2^40 div (2i + 1)) + 1) >> 1``, which is 2^16 / sqrt(X / 2^23)
+   to about 8 bits.
+#. First Newton step: ``a1 = y0 * y0``, ``b1 = (X * a1) >> 25``,
+   ``c1 = (3 << 30) - b1``, ``y1 = (y0 * c1) >> 17``.
+#. Second Newton step: ``a2 = (y1 * y1) >> 30``, ``b2 = (X * a2) >> 23``,
+   ``c2 = (3 << 30) - b2``, ``y2 = (y1 * c2) >> 31``.
+#. y2 / 2^30 approximates 1 / sqrt(X / 2^23). It is rounded to 24 bits by the
+   rounding step below, and the result exponent is ``e - h`` where e is the
+   exponent that the rounding step gives.
+
+An infinite s gives +0, a NaN gives the canonical NaN, and a zero gives +infinity.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(t)`` takes a positive, finite, nonzero wide value t with exponent E and
+significand M.
+
+#. Table: i = M >> 17 (64 to 127) and ``q0 = ((2^24 div (2i + 1)) + 1) >> 1``.
+#. ``b1 = (M * q0) >> 9``, ``c1 = (2 << 30) - b1``, ``q1 = (q0 * c1) >> 16``.
+#. ``b2 = (M * q1) >> 23``, ``c2 = (2 << 30) - b2``, ``q2 = (q1 * c2) >> 30``.
+#. q2 / 2^30 approximates 2^23 / M. It is rounded by the rounding step, and the
+   result exponent is ``e - E``.
+
+Rounding step
+~~~~~~~~~~~~~
+
+Given an integer Y with 30 fraction bits and 2^29 <= Y < 2^31: if Y >= 2^30 the
+significand is Y >> 7 and e = 0, otherwise Y >> 6 and e = -1. The dropped bits
+round to nearest, ties to even. A carry to 2^24 halves the significand and adds one
+to e.
+
+Reduction tree
+~~~~~~~~~~~~~~
+
+Eight tile values ``v0`` to ``v7`` are reduced as
+``add(add(add(v0, v1), add(v2, v3)), add(add(v4, v5), add(v6, v7)))``. A value that
+only one tile supplies is sent by that tile while the others send -0, so the tree
+passes it unchanged.
+
+Flags
+~~~~~
+
+The sticky flags OVERFLOW, UNDERFLOW and NAN are set by arithmetic and never
+trap.
+
+* OVERFLOW: an fma of finite operands gives infinity, or fp32() sends a finite
+  value to infinity, in a tile, the tree or the norm unit.
+* NAN: an fma gives a NaN, in a tile, the tree or the norm unit.
+* UNDERFLOW: the norm unit flushes a nonzero beta to zero in fp32().
+
+Panel factorization
+-------------------
+
+The panel is factored column by column, j = 0 to 31. A(r, k) is the value stored
+for row r of column k. Rows below the diagonal are ``S = {r : j < r < ROWS}``.
+
+Column step j
+~~~~~~~~~~~~~
+
+#. Pivot values. The tile holding row j sends ``pivot_k = A(j, k)`` for k = 0 to 31
+   through the tree. Every tile keeps them, and the norm unit keeps
+   ``alpha = pivot_j``.
+#. Dots. Each tile t forms, for every k = 0 to 31, the partial
+   ``d_t,k``: an accumulation over the tile's rows r in S, in increasing order, of
+   ``fma(A(r, j), A(r, k), acc)``. The partials for k != j go through the tree,
+   and every tile keeps the sums ``dot_k``.
+#. Zero flag. Each tile states whether all its A(r, j), r in S, are zero. The
+   column is a zero column when every tile states so.
+#. Column loop. The partial ``d_t,j`` (sigma) leaves each tile last. The norm
+   unit forms ``s = fma(alpha, alpha, sigma)``. For a zero column, beta = alpha,
+   tau = +0 and scale = +0. Otherwise:
+
+   * ``r = rsqrt(s)``,
+   * ``tau = fma(|alpha|, r, 1.0)``,
+   * ``beta = -sign(alpha) * mul(s, r)`` (the sign bit of alpha, inverted),
+   * ``scale = sign(alpha) * mul(r, recip(tau))``,
+
+   and broadcasts beta, tau and scale to the tiles. Beta and tau go out as
+   fp32() values (tau lies in [1, 2]); scale keeps the wide format, so a panel of
+   very small or very large values is not lost.
+#. Reflector products. Every tile forms, for k != j,
+   ``w_k = fp32(fma(scale, dot_k, pivot_k))``, then ``c_k = fp32(mul(tau, w_k))``
+   for k > j. For k < j, ``y_k = w_k`` is the product v_k^T v_j.
+#. V. For r in S, ``v(r) = fp32(mul(A(r, j), scale))`` replaces A(r, j), and the
+   pivot tile writes ``A(j, j) = beta``. With v(j) = 1.0, every later column is
+   updated for rows r >= j as ``A(r, k) = fp32(fma(-c_k, v(r), A(r, k)))``. Rows
+   above j are not changed.
+#. T. ``T(j, j) = tau``. For i < j, ``T(i, j) = fp32(mul(-tau, acc_i))`` with
+   acc_i the accumulation over l = i to j - 1, in increasing order, of
+   ``fma(T(i, l), y_l, acc)``.
+
+A zero column therefore leaves every later column as it was, up to the sign of
+zeros, and gives T(j, j) = 0, as LAPACK's generation of an elementary reflector
+does.
+
+Column loop latency
+~~~~~~~~~~~~~~~~~~~
+
+The column loop runs from the cycle in which sigma stands in the tiles' up-link
+output register to the cycle in which the last reflector scalar (scale) stands in
+the input register of every tile. Its length is fixed at ``LOOP = 53`` cycles. The
+limit is 60.
+
+=========================================  ======
+step                                       cycles
+=========================================  ======
+up-link, tile output register to the tree       2
+reduction tree, three adder levels              9
+s = fma(alpha, alpha, sigma)                    5
+rsqrt                                          14
+tau                                             5
+recip                                          10
+scale                                           5
+down-link to the input register of a tile       3
+total                                          53
+=========================================  ======
+
+Beta and tau leave the norm unit before scale, so the down-link carries beta, tau
+and scale in that order and scale ends the loop.
+
+Trailing update
+---------------
+
+For the V of the last panel, ``V(r, i)`` is 0 for r < i, 1.0 for r = i and
+A(r, i) for r > i. A product with a V element of 0 is skipped, not computed.
+
+#. Phase 1. Each tile forms ``W_t(i, c)`` for i = 0 to 31 and c = 0 to 15 as the
+   accumulation over its rows r >= i, in increasing order, of
+   ``fma(V(r, i), C(r, c), acc)``. The tree forms ``W(i, c)``, and the tile that
+   owns column c (tile c >> 1) keeps ``fp32(W(i, c))``.
+#. Phase 2. Tile t forms columns c = 2t and 2t + 1 of
+   ``W'(i, c) = fp32(acc)``, with acc the accumulation over l = 0 to i, in
+   increasing order, of ``fma(T(l, i), W(l, c), acc)``.
+#. Phase 3. Every tile updates its rows. For each c, the owner sends W'(i, c)
+   through the tree, i = 0 to 31. ``C(r, c) = fp32(acc)``, with acc starting at
+   C(r, c) and accumulating, for i = 0 to min(r, 31) in increasing order,
+   ``fma(-W'(i, c), V(r, i), acc)``.
+
+Star
+----
+
+The star joins the tiles to the top. Each tile has an up-link that sends one wide
+value a cycle with a tag and its zero flag, and all tiles share a down-link that
+broadcasts one wide value a cycle with a tag. The tiles run in lockstep and never
+stall inside a phase, so every tile sends in the same cycle and every tile
+registers the broadcast in the same cycle.
+
+=======  =======  ==========================================================
+link     tag      meaning
+=======  =======  ==========================================================
+up       SUM      reduce; broadcast the sum as SUM
+up       ALPHA    reduce; broadcast as SUM; the norm unit keeps it as alpha
+up       SIGMA    reduce; start the column loop; nothing is broadcast
+down     SUM      a reduced value
+down     BETA     beta of the column loop
+down     TAU      tau of the column loop
+down     SCALE    scale of the column loop
+=======  =======  ==========================================================
+
+A SUM or ALPHA value that stands in the tiles' up-link registers in cycle n stands
+in their down-link registers as a SUM in cycle n + 14. After a SIGMA in cycle n,
+BETA, TAU and SCALE stand there in cycles n + 51, n + 52 and n + 53. A tile never
+sends a SUM or ALPHA whose broadcast would meet a loop result on the down-link.
+
+Tile schedule
+-------------
+
+Each tile has LANES = 2 fused multiply-add lanes with a latency of 5 cycles.
+Accumulations interleave eight independent chains a lane, so a chain's next step
+issues eight cycles after its last one. A pass that has fewer than eight chains
+still takes eight issue slots a step. The lanes share the tile's memory reads:
+
+==============  =================================================  ======================
+pass            lane split                                         reads a cycle
+==============  =================================================  ======================
+dots            lane 0 columns 0 to 15, lane 1 columns 16 to 31    one P word a lane
+trailing 1      lane 0 i = 0 to 15, lane 1 i = 16 to 31            one P word a lane
+trailing 2      lane 0 column 2t, lane 1 column 2t + 1             one T word
+trailing 3      lane 0 element 0, lane 1 element 1 of a row pair   one P word
+panel update    lane 0 element 0, lane 1 element 1                 one P word, one T word
+==============  =================================================  ======================
+
+Lane 1 runs eight cycles behind lane 0 in the dots and in trailing phase 1, so the
+two lanes' results leave in sixteen consecutive cycles and go up the star one a
+cycle. The cycle counts of the passes, and the fixed overheads between them, are
+given with the tile's design under Cycle counts.
+
+Memories
+--------
+
+Every tile holds ten ``fakeram_256x64`` macros (256 words of 64 bits, one read or
+write a cycle, read data in the cycle after the address). Writes are whole words.
+SRAM contents are not reset.
+
+=========  ==========================================  ===========================================
+macros     contents                                    organization
+=========  ==========================================  ===========================================
+P0 to P3   panel, 32 row pairs by 32 columns           pair p, column k: macro ``2(k >> 4) + (p & 1)``,
+                                                       address ``16(p >> 1) + (k & 15)``
+C0 to C3   two trailing buffers, 32 pairs by 16        buffer b, pair p, column c: macro
+           columns                                     ``2b + (p & 1)``, address ``16(p >> 1) + c``
+T0, T1     T, own columns of W and W', panel scratch   word w: macro ``w & 1``, address ``w >> 1``
+=========  ==========================================  ===========================================
+
+In the T words, column l of T takes ``(l >> 1) + 1`` words from word
+``base(l)``, with ``base(2m) = m(m + 1)`` and ``base(2m + 1) = (m + 1)^2``, so T
+takes words 0 to 271. Element (i, l) lies in word ``base(l) + (i >> 1)``, half
+``i & 1``. The tile's own W and W' columns and the scratch of the column step
+use words 272 and up.
+
+A 128x64 macro cannot replace a 256x64 one, because the panel and trailing arrays
+fill their macros exactly.
+
+Job flow
+--------
+
+A panel job loads the panel into P, factors it, then sends P and T out.
+
+An update job keeps two block buffers. Block n uses buffer n & 1. The sequencer
+fills buffer 0, then starts block 0 and fills buffer 1. A block starts when its
+buffer is full and the previous block has ended. While block n runs, the other
+buffer first drains block n - 1 to results-out and then fills with block n + 1.
+A results-out stream held not ready, or a starved matrix-in stream, makes all
+tiles wait together between blocks, never inside one. Matrix-in therefore depends
+on results-out: block n + 1 is accepted only after block n - 1 has been taken.
+Cycles spent waiting between blocks are counted apart from the blocks' own.
+
+Cycle counts
+------------
+
+The counters read over AXI4-Lite are measured in the core, never computed:
+
+* COLUMN_LOOP_CYCLES: the length of the last column loop, in cycles of ``clk``,
+  measured in tile 0 from the cycle after sigma stands in its up-link register to
+  the cycle in which scale stands in its down-link register. It equals LOOP.
+* TRAILING_CYCLES: the length of the last trailing block, from the cycle after
+  the block's command to the cycle in which tile 0 reports it done.
+* WAIT_CYCLES: cycles of the last update job in which no block ran while the
+  streams were waited for.
+* JOB_CYCLES: cycles from START to the last beat of the last job.
+
+The reference model gives LOOP and the trailing block's length for every ROWS,
+and the testbench compares them with the counters.
+
+Clocks and resets
+-----------------
+
+=============  ===============================  ==========  ============================================
+clock          source                           period      domain
+=============  ===============================  ==========  ============================================
+``clk``        accelerator PLL                  1.176 ns    tiles, sequencer, norm unit, distributor,
+                                                            status, flags, pending, counters
+``axi_aclk``   ``clk`` divided by two outside   2.352 ns    AXI4-Lite bus logic, control registers
+=============  ===============================  ==========  ============================================
+
+The rising edges of ``axi_aclk`` fall on every other rising edge of ``clk``, within
+100 ps either way at the pins. The two clocks are synchronous and every path
+between them is timed over that window. Only levels cross between the clocks: the
+core reads the control registers as levels, and the AXI logic reads the status,
+flags and counters as levels.
+
+START is written as a one in the CONTROL register, which clears itself after one
+``axi_aclk`` cycle. The core takes a job on the rising edge of that level. While the
+core is in reset, its copy of the previous START value follows START, so a START
+level that stands across the end of a core reset starts nothing. Each event of the
+core is held sticky in the core domain until the host clears it.
+
+Each domain has a synchronous, active-low reset that is registered at its pin.
+
+* ``rst_n`` must stay low for at least 16 cycles of ``clk``. A core reset alone
+  aborts the job, clears the tiles, the distributor, the status, the flags and the
+  counters, forgets the last panel, and holds ``mat_in_ready`` and
+  ``res_out_valid`` low. The AXI4-Lite port keeps working and reads the core's
+  reset values.
+* ``axi_aresetn`` must stay low for at least 4 cycles of ``axi_aclk``. An AXI
+  reset alone returns the bus logic and the control registers to their defaults
+  and drops the transaction in flight. A running job completes, because the core
+  took its parameters at START, and its status and flags are kept.
+
+No port accepts a transfer while the logic behind it is in reset. Every clock
+gate opens while its domain's reset is asserted, so the registers behind it reset.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from
+the tester and ``scan_en`` is 1. Every flop is a scan flop. Clock gates are
+``ICGx1`` cells behind a wrapper, whose test enable is ``scan_en``. Chains never mix
+clock domains. Each tile has two chains, and the top has two chains on ``clk`` and
+one on ``axi_aclk``. The tile chains pass through the top to its west-edge scan
+pins. Scan ports stand in the RTL, with outputs tied low until the flow stitches
+them.
