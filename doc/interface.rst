@@ -75,9 +75,9 @@ offset   name                 domain    access  fields
 0x000    CONTROL              axi_aclk  RW      [0] START, reads 0, clears itself after one cycle; [1] MODE: 0 panel, 1 update
 0x004    ROWS                 axi_aclk  RW      [9:0] ROWS, default 512
 0x008    NBLK                 axi_aclk  RW      [15:0] NBLK, default 1
-0x00C    IRQ_ENABLE           axi_aclk  RW      [0] DONE, [1] ERROR, [2] OVERFLOW, [3] UNDERFLOW, [4] NAN
+0x00C    IRQ_ENABLE           axi_aclk  RW      [0] DONE, [1] ERROR, [2] OVERFLOW, [4] NAN
 0x010    STATUS               clk       RO      [0] BUSY, [1] PANEL_VALID, [2] MODE of the running or last job
-0x014    FLAGS                clk       W1C     [0] DONE, [1] ERROR, [2] OVERFLOW, [3] UNDERFLOW, [4] NAN
+0x014    FLAGS                clk       W1C     [0] DONE, [1] ERROR, [2] OVERFLOW, [4] NAN
 0x018    IRQ_PENDING          clk       RO      FLAGS AND IRQ_ENABLE, bit for bit
 0x020    COLUMN_LOOP_CYCLES   clk       RO      [15:0]
 0x024    TRAILING_CYCLES      clk       RO      [31:0]

@@ -150,13 +150,17 @@ passes it unchanged.
 Flags
 ~~~~~
 
-The sticky flags OVERFLOW, UNDERFLOW and NAN are set by arithmetic and never
-trap.
+The sticky flags OVERFLOW and NAN are set by arithmetic and never trap.
 
 * OVERFLOW: an fma of finite operands gives infinity, or fp32() sends a finite
   value to infinity, in a tile, the tree or the norm unit.
 * NAN: an fma gives a NaN, in a tile, the tree or the norm unit.
-* UNDERFLOW: the norm unit flushes a nonzero beta to zero in fp32().
+
+The norm path cannot underflow, so it has no flag for it. The wide format holds
+every sum of squares of FP32 values, and the norm of a column that is not zero
+is at least the magnitude of its largest element, which is at least 2^-126, so
+beta is always a normal FP32 value. Results of the lanes that fall below the FP32
+range are flushed to zero without a flag.
 
 Panel factorization
 -------------------
