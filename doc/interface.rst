@@ -155,7 +155,7 @@ port              dir    width  description
 ``status_nan``    out    1      a NAN event, for one cycle
 ================  =====  =====  ==================================================================
 
-Stream words reach the tile through its input registers. A ``din`` word is written
-in the cycle after it stands in the input register. A ``dout`` request that stands
+Stream words reach the tile through its input registers. A ``din`` word that stands
+in the input register in cycle n is written to its macro at the end of cycle n. A ``dout`` request that stands
 in the input register in cycle n gives ``dout_valid`` and the word in cycle n + 2.
 The tile takes stream words only for the buffer that no command uses.

@@ -296,8 +296,83 @@ panel update    lane 0 element 0, lane 1 element 1                 one P word, o
 
 Lane 1 runs eight cycles behind lane 0 in the dots and in trailing phase 1, so the
 two lanes' results leave in sixteen consecutive cycles and go up the star one a
-cycle. The cycle counts of the passes, and the fixed overheads between them, are
-given with the tile's design under Cycle counts.
+cycle.
+
+Every pass below is described from the cycle t in which its read address is
+presented. The operands stand in the lane registers at t + 2, the fma result at
+t + 7, and a write-back reaches the macro at t + 9. Because nine is odd and every
+pass that writes P reads the row pairs in order over an even count, each write
+lands on the other row-pair parity from the read of the same cycle.
+
+Column step j:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - pass
+     - cycles
+     - schedule
+   * - pivot and copy
+     - np + 48
+     - For t = 0 to 31 the pivot tile reads P(p_j, k = t) and puts element
+       j & 1 in the up register at t + 2, tagged ALPHA for k = j and SUM
+       otherwise, while the other tiles send -0. The sums return at t + 16 and
+       are written to the scratch. From t = 46, column j is copied pair by pair
+       to the scratch and the zero flag is formed.
+   * - dots
+     - 32 np + 16
+     - Lane 0 issues slot t = 16 np g + 16 p + 8 e + x for chain x, column
+       16 L + 8 g + x of lane L. Each P word is read once for each element. The
+       column-j word comes from the scratch at the first slot of a pair and is
+       held. The slot of k = j sends nothing, and sigma is held and sent last.
+   * - loop
+     - 55
+     - Sigma stands in the up register in the second cycle, and the pass ends
+       when SCALE stands in the down-link register.
+   * - reflector products
+     - 80
+     - Lane 0 at t = 2k forms w_k from pivot_k and dot_k. Lane 1 at t = 2k + 8
+       takes w_k from lane 0 and forms c_k.
+   * - V sweep
+     - np + 10
+     - For t = p below np, v = fp32(A scale) is written to P and to the scratch
+       at t + 9. The pivot tile writes beta.
+   * - update sweeps
+     - (31 - j) max(np, 8)
+     - Sweep k reads P(p, k) and v(p) at t = p and writes A - c_k v at t + 9,
+       with v(j) taken as 1.0. c for the next sweep is read in the last cycle.
+   * - T column
+     - 8(j + 1) + 10, and 8(j - 15) + 10 more for j >= 16
+     - Group G has chain m = 8 G + x (lane 0 row 2m, lane 1 row 2m + 1). Run u
+       reads T word base(16 G + u) + m, and y_l at its first slot. A last run
+       forms mul(-tau, acc) and writes word base(j) + m. The diagonal gets tau
+       and the half below it +0.
+
+Trailing block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - phase
+     - cycles
+     - schedule
+   * - 1
+     - 512 np + 32
+     - As the dots, with group 2c + h. Lane 0 takes i = 8h + x, lane 1
+       i = 16 + 8h + x. The C word is read at the first slot of a pair. The
+       owner keeps W in pairs of rows in both T macros.
+   * - 2
+     - 684
+     - Groups g = 0 to 3, each of one prefetch cycle, runs l = 0 to 8g + 7 of
+       eight slots, and an 11-cycle gap. W(l, 2t) and W(l, 2t + 1) are read
+       from the macro that the run leaves free.
+   * - 3
+     - 4096 ceil(np / 8) + 25
+     - The owner sends W'(i, c) at t = 8n and it arrives at t + 16. Operations
+       run at t = 16 + 4096 q + 256 c + 8 i + x, one chain for each pair
+       8q + x. Step 0 starts from C(p, c), and step 31 writes C at t + 9.
 
 Memories
 --------
@@ -347,8 +422,10 @@ The counters read over AXI4-Lite are measured in the core, never computed:
 * COLUMN_LOOP_CYCLES: the length of the last column loop, in cycles of ``clk``,
   measured in tile 0 from the cycle after sigma stands in its up-link register to
   the cycle in which scale stands in its down-link register. It equals LOOP.
-* TRAILING_CYCLES: the length of the last trailing block, from the cycle after
-  the block's command to the cycle in which tile 0 reports it done.
+* TRAILING_CYCLES: the length of the last trailing block, counted as the cycles
+  in which tile 0 reports it busy. It is ``512 np + 4096 ceil(np / 8) + 741``,
+  33,509 cycles at ROWS = 512, against the limit of 36,978 that 90% lane use
+  gives.
 * WAIT_CYCLES: cycles of the last update job in which no block ran while the
   streams were waited for.
 * JOB_CYCLES: cycles from START to the last beat of the last job.

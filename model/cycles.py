@@ -1,12 +1,18 @@
 from math import ceil
 
 LOOP = 53
-TRAILING_OVERHEAD = 60
+
+# tile schedule of one trailing block, in cycles with status_busy high
+PHASE1_EXTRA = 32
+PHASE2 = 684
+PHASE3_EXTRA = 25
 
 
 def trailing_cycles(np):
     """Cycles of one 16-column trailing block for np = ROWS / 16 row pairs a tile."""
-    return 512 * np + 800 + 4096 * ceil(np / 8) + TRAILING_OVERHEAD
+    phase1 = 512 * np + PHASE1_EXTRA
+    phase3 = 4096 * ceil(np / 8) + PHASE3_EXTRA
+    return phase1 + PHASE2 + phase3
 
 
 def panel_beats(rows):
