@@ -13,7 +13,18 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=11 +axi_offset_ps=100",
+      "+test=waits +axi_offset_ps=-100",
+      "+test=errors +axi_phase=1",
+      "+test=special +axi_offset_ps=-60",
+      "+test=registers +axi_phase=1 +axi_offset_ps=40",
+      "+test=core_reset +seed=5",
+      "+test=axi_reset +axi_phase=1 +axi_offset_ps=-100",
+      "+test=both_resets +seed=23",
+      "+test=phase +axi_phase=1 +axi_offset_ps=100"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/qr.py",

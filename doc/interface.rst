@@ -51,9 +51,13 @@ Streams
 
 Both streams follow the valid/ready rule: a beat moves at a rising edge of ``clk``
 where valid and ready are both high. A valid beat is held, unchanged, until it
-moves. ``res_out_valid`` never waits for ``res_out_ready``. The block may lower
-``mat_in_ready`` at any time, since the input register and a two-entry buffer
-behind it take every beat that was offered while ready was high.
+moves. ``res_out_valid`` never waits for ``res_out_ready``.
+
+``mat_in_ready`` is computed one cycle ahead and counts the beat that may arrive
+in the current cycle, so every beat taken goes from the input register straight
+to the tiles. Matrix-in takes up to one beat a cycle. Results-out has an output
+register and one holding entry, with two credits for the tiles' read latency, so
+it gives at most one beat every three cycles.
 
 During a panel job the block takes 32 x ROWS/16 beats and then gives
 32 x ROWS/16 + 64 beats. During an update job it takes and gives NBLK x 16 x

@@ -426,9 +426,11 @@ The counters read over AXI4-Lite are measured in the core, never computed:
   in which tile 0 reports it busy. It is ``512 np + 4096 ceil(np / 8) + 741``,
   33,509 cycles at ROWS = 512, against the limit of 36,978 that 90% lane use
   gives.
-* WAIT_CYCLES: cycles of the last update job in which no block ran while the
-  streams were waited for.
-* JOB_CYCLES: cycles from START to the last beat of the last job.
+* WAIT_CYCLES: cycles of the last update job, from the start of its first block
+  to the start of its last, in which no block ran because the next buffer was
+  not full.
+* JOB_CYCLES: cycles of the last job, from the cycle after its START was taken
+  to the cycle in which its last beat moved.
 
 The reference model gives LOOP and the trailing block's length for every ROWS,
 and the testbench compares them with the counters.
@@ -456,7 +458,9 @@ core is in reset, its copy of the previous START value follows START, so a START
 level that stands across the end of a core reset starts nothing. Each event of the
 core is held sticky in the core domain until the host clears it.
 
-Each domain has a synchronous, active-low reset that is registered at its pin.
+Each domain has a synchronous, active-low reset that is registered at its pin
+and once more on its way to the logic, so a reset acts from the second rising edge
+after the pin is sampled low and ends two edges after it is sampled high.
 
 * ``rst_n`` must stay low for at least 16 cycles of ``clk``. A core reset alone
   aborts the job, clears the tiles, the distributor, the status, the flags and the

@@ -38,11 +38,11 @@ module fp_fma (
   wire [23:0] b_sig = {~b_zero, b[22:0] & {23{~b_zero}}};
   wire [23:0] c_sig = {~c_zero, c[22:0] & {23{~c_zero}}};
 
-  // product in carry-save form
-  wire [47:0] product_sum;
-  wire [47:0] product_carry;
+  // product in carry-save form, with the offset of the Booth rows
+  wire [50:0] product_sum;
+  wire [50:0] product_carry;
 
-  fp_mul_tree #(
+  fp_booth_tree #(
     .A_WIDTH(24),
     .B_WIDTH(24)
   ) multiplier (
@@ -56,14 +56,14 @@ module fp_fma (
   // The product occupies bits 47:0 of a 74-bit window and c is placed with its
   // least significant bit at 50 - shift. When c is more than 26 binades above
   // the product, c stays at the top and the product only acts as round and
-  // sticky bits, which gives the same rounding as its true position.
+  // sticky bits, which gives the same rounding as its true position. A zero c
+  // takes this case only for a product far below the range, which is flushed.
   wire [10:0] exponent_sum = a[32:23] + b[32:23];
   wire [12:0] shift_raw = {2'b00, exponent_sum} - {3'b000, c[32:23]} - 13'd484;
   wire shift_negative = shift_raw[12];
   wire shift_over = shift_raw[11:7] != 5'd0;
-  wire clamp = product_zero | (shift_negative & ~c_zero);
   wire top = product_zero | shift_negative;
-  wire [12:0] exponent_base = clamp ? {3'b000, c[32:23]} : {2'b00, exponent_sum} - 13'd484;
+  wire [12:0] exponent_base = top ? {3'b000, c[32:23]} : {2'b00, exponent_sum} - 13'd484;
 
   wire [73:0] c_shifted = {c_sig, 50'd0} >> shift_raw[6:0];
   wire [73:0] addend = top ? {c_sig, 50'd0} : shift_over ? 74'd0 : c_shifted;
@@ -83,8 +83,8 @@ module fp_fma (
   wire sticky = ~c_zero & ~top & c_lost;
 
   // stage 1
-  reg [47:0] s1_product_sum;
-  reg [47:0] s1_product_carry;
+  reg [50:0] s1_product_sum;
+  reg [50:0] s1_product_carry;
   reg [73:0] s1_addend;
   reg        s1_sticky;
   reg        s1_subtract;
@@ -111,15 +111,24 @@ module fp_fma (
 
   // product plus or minus c
   // A subtraction adds the ones' complement of c, inverted in stage 1, so the
-  // sum is P - C - 1.
-  // The missing one is restored in the next stage, or stands for the sticky
-  // bits of c that were shifted out.
-  wire [74:0] term_sum = {27'd0, s1_product_sum};
-  wire [74:0] term_carry = {27'd0, s1_product_carry};
-  wire [74:0] term_addend = {s1_subtract, s1_addend};
-  wire [74:0] half_sum = term_sum ^ term_carry ^ term_addend;
-  wire [74:0] half_carry = (term_sum & term_carry) | (term_sum & term_addend) | (term_carry & term_addend);
-  wire [74:0] total = half_sum + {half_carry[73:0], 1'b0};
+  // sum is P - C - 1. The missing one is restored in the next stage, or stands
+  // for the sticky bits of c that were shifted out. The constant row takes
+  // away the Booth offset, the sum of 2^(2j + 25) over the 13 rows. Every term
+  // is taken modulo 2^75, where the sum fits.
+  wire [74:0] booth_offset_negated = 75'h7fffffd555556000000;
+  wire [74:0] total_sum;
+  wire [74:0] total_carry;
+
+  fp_csa_tree #(
+    .WIDTH(75),
+    .ROWS(4)
+  ) merge (
+    .rows({booth_offset_negated, s1_subtract, s1_addend, 24'd0, s1_product_carry, 24'd0, s1_product_sum}),
+    .sum(total_sum),
+    .carry(total_carry)
+  );
+
+  wire [74:0] total = total_sum + total_carry;
 
   // stage 2
   reg [74:0] s2_total;
