@@ -23,7 +23,9 @@
       "+test=core_reset +seed=5",
       "+test=axi_reset +axi_phase=1 +axi_offset_ps=-100",
       "+test=both_resets +seed=23",
-      "+test=phase +axi_phase=1 +axi_offset_ps=100"
+      "+test=phase +axi_phase=1 +axi_offset_ps=100",
+      "+test=both_resets +seed=24 +axi_phase=1 +axi_offset_ps=-40",
+      "+test=stalls +seed=12 +axi_phase=1 +axi_offset_ps=-100"
     ]
   },
   "spec": "doc/specification.rst",
