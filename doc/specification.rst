@@ -117,7 +117,7 @@ integers, and every right shift truncates.
    rounding step below, and the result exponent is ``e - h`` where e is the
    exponent that the rounding step gives.
 
-An infinite s gives +0, a NaN gives the canonical NaN, and a zero gives +infinity.
+Special operands are listed under Arithmetic units.
 
 Reciprocal
 ~~~~~~~~~~
@@ -138,6 +138,46 @@ Given an integer Y with 30 fraction bits and 2^29 <= Y < 2^31: if Y >= 2^30 the
 significand is Y >> 7 and e = 0, otherwise Y >> 6 and e = -1. The dropped bits
 round to nearest, ties to even. A carry to 2^24 halves the significand and adds one
 to e.
+
+Arithmetic units
+~~~~~~~~~~~~~~~~
+
+Each function is built as one unit, and every clocked unit gives its result from
+a register. Only the valid pipeline of a unit is reset.
+
+=============  =======  ===========================  ======================================
+unit           latency  new operand                  use
+=============  =======  ===========================  ======================================
+``fp_fma``     5        every cycle                  two in each tile, one in the norm unit
+``fp_add``     3        every cycle                  seven in the reduction tree
+``fp_rsqrt``   14       14 cycles after the last     norm unit
+``fp_recip``   10       10 cycles after the last     norm unit
+``fp_from32``  0        combinational                memory reads and broadcasts
+``fp_to32``    0        combinational                memory writes and broadcasts
+=============  =======  ===========================  ======================================
+
+The Newton steps of ``fp_rsqrt`` and ``fp_recip`` share one multiplier, so each
+unit holds one operation at a time and ignores an ``in_valid`` that arrives while
+one is in flight. The column loop issues one of each per column.
+
+==================  ===============================  ===================================
+operand             rsqrt                            recip
+==================  ===============================  ===================================
+NaN                 canonical NaN                    canonical NaN
++0 or -0            +infinity                        infinity with the operand's sign
++infinity           +0                               +0
+-infinity           canonical NaN                    -0
+negative, finite    canonical NaN                    recip of the magnitude, negated
+==================  ===============================  ===================================
+
+A recip result below the wide range is zero with the operand's sign. None of
+these operands reaches the units in the column loop.
+
+The fma has five stages. The first forms the product as a radix-4 Booth
+carry-save pair and aligns c in a 74-bit window with a sticky bit. The second
+adds them. The third forms the magnitude and shifts out leading zeros in steps of
+64 and 32, and the fourth in steps of 16 down to 1. The fifth rounds, applies the
+range and selects the special results.
 
 Reduction tree
 ~~~~~~~~~~~~~~
