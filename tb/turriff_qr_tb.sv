@@ -1247,6 +1247,7 @@ module turriff_qr_tb;
       begin
         repeat (2) @(posedge axi_aclk);
         pulse_core_reset(CORE_RESET_CYCLES);
+        rewind(0);
       end
     join
     after_core_reset("core reset during the factorization");
