@@ -21,8 +21,8 @@ test or run that covers the finding and says whether it has been run.
      - high
      - The pivot tile sends A(j, k) for every k through the tree, and every tile
        keeps them (Panel factorization, step 1).
-     - bench runs ``workload`` and ``rows32``, bit-exact against the model;
-       not yet run on the RTL
+     - bench runs ``workload`` (ROWS = 512) and ``waits`` (ROWS = 32),
+       bit-exact against the model; both pass on the RTL
    * - O2
      - With a registered ``res_out_ready`` and ready 1,1,1,1,1,0,1,1, beat 5 is
        lost and beat 6 is sent twice.
@@ -30,13 +30,13 @@ test or run that covers the finding and says whether it has been run.
      - ``res_out_ready`` enables the output register directly, and a second
        entry with a credit count stands behind it. ``mat_in_ready`` is a
        registered output with a two-entry buffer behind the input register.
-     - bench run ``stalls`` with random valid and ready; not yet run
+     - bench runs ``stalls`` (two seeds) with random valid and ready; both pass
    * - O5
      - A 496 by 496 matrix reaches a last panel of 16 rows.
      - low
      - ROWS is a multiple of 32 from 32 to 512, the host pads, and an illegal
        ROWS is refused with ERROR.
-     - bench runs ``errors`` and ``rows32``; not yet run
+     - bench runs ``errors`` and ``waits``; both pass
    * - L1
      - ``axi_aclk`` arrives 80 ps after ``clk`` at its pin, and a crossing path
        with 10 ps of hold slack at zero offset fails by 70 ps.
@@ -44,8 +44,9 @@ test or run that covers the finding and says whether it has been run.
      - The ±100 ps window is source latency on ``axi_aclk`` in every mode, paths
        between the clocks close over it at both corners, and the AXI tree is
        balanced to the core tree at the crossing registers.
-     - sign-off timing of ``turriff_qr`` in both modes, flat timing, bench run
-       ``phase``; not yet run
+     - bench runs ``phase``, ``stalls`` and ``registers`` with the AXI edge on
+       either core phase and offsets up to 100 ps pass; sign-off timing and flat
+       timing not yet run
    * - L2
      - Flags and counters in the ``axi_aclk`` domain miss one-cycle core events,
        lose flags on an AXI reset and count an odd loop as 48 or 50. A
@@ -53,15 +54,15 @@ test or run that covers the finding and says whether it has been run.
      - high
      - Status, flags, pending and counters are in the ``clk`` domain, only
        levels cross, and START is taken on its rising edge in the core.
-     - bench runs ``axi``, ``reset_axi`` and ``workload`` (counters against the
-       model); not yet run
+     - bench runs ``registers``, ``axi_reset`` and ``workload`` (counters
+       against the model); all pass
    * - L3
      - A column of 2^-70 entries under alpha = 0 flushes its squares, so the
        column is dropped or rsqrt(0) spreads a NaN.
      - medium
      - Every accumulation, the tree and the norm unit use the wide format
        without flushing, and the zero column is decided from exact tile flags.
-     - model case ``special`` and bench run ``special``; model run, RTL not yet
+     - model case ``special`` and bench run ``special``; both pass
    * - L4
      - A synchronous reset never reaches registers behind a clock gate whose
        enable is reset to 0.
@@ -76,7 +77,8 @@ test or run that covers the finding and says whether it has been run.
      - Blocks start only at a boundary with a full buffer, all tiles wait
        together, wait cycles are counted apart, and the interface states that
        matrix-in depends on results-out.
-     - bench run ``hold`` at ROWS = 32; not yet run
+     - bench run ``waits`` at ROWS = 32, with results-out held across a block
+       boundary and matrix-in starved within a block; passes
    * - B1
      - Two rows of 42 um macros leave a band of 125 by 34 um for 3,300 um2 of
        cells, 78% at the start.
@@ -96,7 +98,8 @@ test or run that covers the finding and says whether it has been run.
      - low
      - The fifth macros of the two rows stand one above the other and share a
        third channel.
-     - tile floorplan picture and the floorplan check; not yet run
+     - tile floorplan picture and the floorplan check (item
+       ``macro_arrangement`` passes on the placed tile)
    * - R1
      - Column j holds alpha = 3*2^-70 with 4*2^-70 below, column j + 1 holds 0
        and 5*2^-70. The dot product 20*2^-140 flushes in FP32, so column j + 1
@@ -106,7 +109,7 @@ test or run that covers the finding and says whether it has been run.
      - Dot products, their reduction and the scale keep the wide format, and
        rounding to FP32 happens only where a value is stored (Arithmetic).
      - model case ``special`` (the same numbers) and bench run ``special``;
-       model run, RTL not yet
+       both pass
    * - R2
      - A registered ``res_out_ready``, ``s_axi_bready`` or ``s_axi_rready``
        cannot implement valid/ready: the output register must choose its next
@@ -114,8 +117,8 @@ test or run that covers the finding and says whether it has been run.
      - high
      - These three inputs enable their output registers directly, within their
        input delays. The output registers stay.
-     - bench runs ``stalls`` and ``axi``; sign-off timing of the ready paths;
-       not yet run
+     - bench runs ``stalls`` and ``registers`` pass; sign-off timing of the
+       ready paths not yet run
    * - R3
      - START is a level in an AXI register. After a core reset alone, the core's
        previous-value flop is 0 while START is still 1, so the aborted job starts
@@ -123,4 +126,4 @@ test or run that covers the finding and says whether it has been run.
      - high
      - START clears itself after one ``axi_aclk`` cycle, and while the core is in
        reset its previous-value flop follows START.
-     - bench run ``reset_core``; not yet run
+     - bench run ``core_reset``; passes
