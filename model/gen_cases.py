@@ -66,6 +66,17 @@ def nan_panel_32():
     return a
 
 
+def nan_corner_panel_32():
+    """A NaN in the last row and column only.
+
+    It reaches only column 31's dot products, so w_31 and c_31 are NaN in every
+    tile while the other columns stay finite until later steps."""
+    rng = np.random.default_rng(3202)
+    a = normal(rng, 32, 32)
+    a[31, 31] = NAN_INPUT
+    return a
+
+
 def overflow_panel_32():
     rng = np.random.default_rng(3201)
     a = rng.standard_normal((32, 32)).astype(np.float32)
@@ -189,6 +200,13 @@ def build_special():
     panel = qr.panel_job(matrix, 32)
     if panel.flags != qr.FLAG_DONE | qr.FLAG_NAN:
         print("  NaN panel flags %02x, expected NAN" % panel.flags)
+        misses += 1
+    entries.append(panel_entry(panel, matrix, 32))
+
+    matrix = nan_corner_panel_32()
+    panel = qr.panel_job(matrix, 32)
+    if panel.flags != qr.FLAG_DONE | qr.FLAG_NAN:
+        print("  corner NaN panel flags %02x, expected NAN" % panel.flags)
         misses += 1
     entries.append(panel_entry(panel, matrix, 32))
 
