@@ -66,14 +66,15 @@ def nan_panel_32():
     return a
 
 
-def nan_corner_panel_32():
-    """A NaN in the last row and column only.
+def nan_pivot_panel_32():
+    """NaNs in row 0 of columns 16 to 31.
 
-    It reaches only column 31's dot products, so w_31 and c_31 are NaN in every
-    tile while the other columns stay finite until later steps."""
+    Row 0 is never below the diagonal, so the NaNs enter only as pivot values of
+    column step 0. Every c_k of those columns is then NaN, and the rows of every
+    tile receive NaN updates from their own c_k, which shows in R."""
     rng = np.random.default_rng(3202)
     a = normal(rng, 32, 32)
-    a[31, 31] = NAN_INPUT
+    a[0, 16:32] = NAN_INPUT
     return a
 
 
@@ -203,10 +204,10 @@ def build_special():
         misses += 1
     entries.append(panel_entry(panel, matrix, 32))
 
-    matrix = nan_corner_panel_32()
+    matrix = nan_pivot_panel_32()
     panel = qr.panel_job(matrix, 32)
     if panel.flags != qr.FLAG_DONE | qr.FLAG_NAN:
-        print("  corner NaN panel flags %02x, expected NAN" % panel.flags)
+        print("  pivot NaN panel flags %02x, expected NAN" % panel.flags)
         misses += 1
     entries.append(panel_entry(panel, matrix, 32))
 
