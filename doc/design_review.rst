@@ -41,9 +41,11 @@ test or run that covers the finding and says whether it has been run.
      - ``axi_aclk`` arrives 80 ps after ``clk`` at its pin, and a crossing path
        with 10 ps of hold slack at zero offset fails by 70 ps.
      - high
-     - The ±100 ps window is source latency on ``axi_aclk`` in every mode, paths
-       between the clocks close over it at both corners, and the AXI tree is
-       balanced to the core tree at the crossing registers.
+     - The ±100 ps window is added to the clock uncertainty of every path
+       between ``clk`` and ``axi_aclk`` in every mode, so those paths close over
+       it at both corners, and the AXI tree is balanced to the core tree at the
+       crossing registers. Entered as source latency, the window also cost every
+       ``axi_aclk`` path 200 ps (placement run ``turriff_qr_place``).
      - bench runs ``phase``, ``stalls`` and ``registers`` with the AXI edge on
        either core phase and offsets up to 100 ps pass; sign-off timing and flat
        timing not yet run

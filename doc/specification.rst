@@ -488,7 +488,8 @@ clock          source                           period      domain
 
 The rising edges of ``axi_aclk`` fall on every other rising edge of ``clk``, within
 100 ps either way at the pins. The two clocks are synchronous and every path
-between them is timed over that window. Only levels cross between the clocks: the
+between them is timed over that window, which the constraints add to the clock
+uncertainty between the two clocks. Only levels cross between the clocks: the
 core reads the control registers as levels, and the AXI logic reads the status,
 flags and counters as levels.
 

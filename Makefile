@@ -1,0 +1,135 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+NUM_CORES := 8
+OPENROAD := openroad -threads $(NUM_CORES) -exit -no_init
+
+# The platform's list bars every scan flop; the flow swaps to them after
+# synthesis, so they are allowed here. DFFHQx4 has no scan twin, and SLVT is
+# kept out of synthesis and left to timing repair.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
+
+orfs = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) \
+  RESULTS_DIR=$(BUILD)/$(1)/results \
+  LOG_DIR=$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(BUILD)/$(1)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  $(ORFS_ARGS)
+
+# Each stage keeps a hash of what it reads: files, settings and the part of
+# the block's config.mk up to the section named. The hash file is rewritten
+# only when that content changes, so make sees a new date only then.
+config_until = $(shell sed -n '1,/^\# $(2)/p' flow/$(1)/config.mk)
+define hash
+	@mkdir -p $(dir $(1))
+	@{ printf '%s\n' '$(2)'; cat $(sort $(3)); } | sha1sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: all synth place views ci check-memories FORCE
+PYTHON_EXE ?= python3
+all: place check-memories
+
+synth: qr_tile-synth turriff_qr-synth
+place: qr_tile-place turriff_qr-place
+
+RTL := $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v)
+TILE_RTL := $(wildcard rtl/common/*.v rtl/tile/*.v)
+SCAN := flow/lib/scan.tcl flow/lib/scan_swap.tcl flow/lib/scan_stitch.tcl flow/lib/connect.tcl
+
+# qr_tile
+TILE := $(BUILD)/qr_tile
+
+$(TILE)/hash/synth: FORCE
+	$(call hash,$@,$(DONT_USE_SYNTH) $(call config_until,qr_tile,floorplan),$(TILE_RTL) flow/qr_tile/func.sdc flow/qr_tile/flow.sdc flow/lib/memories.sh)
+$(TILE)/hash/floorplan: FORCE
+	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,placement),flow/qr_tile/macros.tcl flow/qr_tile/keepout.tcl flow/qr_tile/pdn.tcl $(SCAN))
+$(TILE)/hash/place: FORCE
+	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,views),flow/qr_tile/func.sdc $(SCAN) flow/lib/place_report.tcl)
+$(TILE)/hash/views: FORCE
+	$(call hash,$@,,flow/qr_tile/func.sdc flow/lib/abstract.tcl)
+
+$(TILE)/results/1_synth.odb: $(TILE)/hash/synth
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE_SYNTH)" clean_synth
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+
+$(TILE)/results/2_floorplan.odb: $(TILE)/results/1_synth.odb $(TILE)/hash/floorplan
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+$(TILE)/results/3_6_place_repair_timing.odb: $(TILE)/results/2_floorplan.odb $(TILE)/hash/place
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-place do-3_6_place_repair_timing
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl \
+	  RUN_LOG_NAME_STEM=3_7_place_report PLACED_ODB=3_6_place_repair_timing.odb
+
+# views for the top, each corner in a session of its own
+$(TILE)/views/qr_tile.lef: $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/hash/views
+	for corner in slow fast typical; do \
+	  $(call orfs,qr_tile) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=3_8_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE)/views PLACED_ODB=$(TILE)/results/3_6_place_repair_timing.odb || exit 1; \
+	done
+
+.PHONY: qr_tile-synth qr_tile-floorplan qr_tile-place qr_tile-views
+qr_tile-synth: $(TILE)/results/1_synth.odb
+qr_tile-floorplan: $(TILE)/results/2_floorplan.odb
+qr_tile-place: $(TILE)/results/3_6_place_repair_timing.odb
+qr_tile-views: $(TILE)/views/qr_tile.lef
+views: qr_tile-views
+
+# turriff_qr
+TOP := $(BUILD)/turriff_qr
+
+$(TOP)/hash/synth: FORCE
+	$(call hash,$@,$(DONT_USE_SYNTH) $(call config_until,turriff_qr,floorplan),$(RTL) flow/turriff_qr/func.sdc flow/turriff_qr/flow.sdc flow/lib/memories.sh)
+$(TOP)/hash/floorplan: FORCE
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,placement),flow/turriff_qr/tiles.tcl flow/turriff_qr/pins.tcl flow/turriff_qr/pin_order.txt flow/turriff_qr/pdn.tcl $(SCAN))
+$(TOP)/hash/place: FORCE
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,end),flow/turriff_qr/func.sdc $(SCAN) flow/lib/place_report.tcl)
+
+$(TOP)/results/1_synth.odb: $(TOP)/hash/synth $(TILE)/views/qr_tile.lef
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE_SYNTH)" clean_synth
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+
+$(TOP)/results/2_floorplan.odb: $(TOP)/results/1_synth.odb $(TOP)/hash/floorplan
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+$(TOP)/results/3_6_place_repair_timing.odb: $(TOP)/results/2_floorplan.odb $(TOP)/hash/place
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-place do-3_6_place_repair_timing
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl \
+	  RUN_LOG_NAME_STEM=3_7_place_report PLACED_ODB=3_6_place_repair_timing.odb
+
+.PHONY: turriff_qr-synth turriff_qr-floorplan turriff_qr-place
+turriff_qr-synth: $(TOP)/results/1_synth.odb
+turriff_qr-floorplan: $(TOP)/results/2_floorplan.odb
+turriff_qr-place: $(TOP)/results/3_6_place_repair_timing.odb
+
+# layout pictures of the placed levels
+.PHONY: pictures
+pictures: $(TILE)/results/3_6_place_repair_timing.odb $(TOP)/results/3_6_place_repair_timing.odb
+	for block in qr_tile turriff_qr; do \
+	  PICTURE_ODB=$(BUILD)/$$block/results/3_6_place_repair_timing.odb PICTURE_BOXES=$(BUILD)/$$block/placed.boxes \
+	    $(OPENROAD) flow/lib/picture.tcl || exit 1; \
+	  $(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$$block/placed.boxes runs/$${block}_placed.png || exit 1; \
+	done
+
+# withdrawn SRAM shape
+check-memories:
+	MEMORY_CHECK_FILES="$(wildcard $(BUILD)/*/results/*.v $(BUILD)/*/results/*.odb)" \
+	  $(OPENROAD) flow/lib/check_memories.tcl
+
+# CI: the tile through global placement, in a folder of its own
+CI := $(BUILD)/qr_tile_ci
+ci:
+	rm -rf $(CI)
+	$(call orfs,qr_tile) WORK_HOME=$(CI) RESULTS_DIR=$(CI)/results LOG_DIR=$(CI)/logs \
+	  REPORTS_DIR=$(CI)/reports OBJECTS_DIR=$(CI)/objects DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+	$(call orfs,qr_tile) WORK_HOME=$(CI) RESULTS_DIR=$(CI)/results LOG_DIR=$(CI)/logs \
+	  REPORTS_DIR=$(CI)/reports OBJECTS_DIR=$(CI)/objects DONT_USE_CELLS="$(DONT_USE)" \
+	  do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,qr_tile) WORK_HOME=$(CI) RESULTS_DIR=$(CI)/results LOG_DIR=$(CI)/logs \
+	  REPORTS_DIR=$(CI)/reports OBJECTS_DIR=$(CI)/objects DONT_USE_CELLS="$(DONT_USE)" \
+	  run RUN_SCRIPT=$(CURDIR)/flow/lib/ci_check.tcl RUN_LOG_NAME_STEM=3_9_ci_check PLACED_ODB=3_3_place_gp.odb
+
+FORCE:

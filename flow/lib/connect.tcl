@@ -1,0 +1,2 @@
+# Cells added by repair and timing-driven placement come without supplies.
+global_connect
