@@ -29,7 +29,7 @@ define hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth place views ci check-memories FORCE
+.PHONY: all synth place views ci ci-top-synth check-memories FORCE
 PYTHON_EXE ?= python3
 all: place check-memories
 
@@ -131,5 +131,15 @@ ci:
 	$(call orfs,qr_tile) WORK_HOME=$(CI) RESULTS_DIR=$(CI)/results LOG_DIR=$(CI)/logs \
 	  REPORTS_DIR=$(CI)/reports OBJECTS_DIR=$(CI)/objects DONT_USE_CELLS="$(DONT_USE)" \
 	  run RUN_SCRIPT=$(CURDIR)/flow/lib/ci_check.tcl RUN_LOG_NAME_STEM=3_9_ci_check PLACED_ODB=3_3_place_gp.odb
+	$(call orfs,qr_tile) WORK_HOME=$(CI) RESULTS_DIR=$(CI)/results LOG_DIR=$(CI)/logs \
+	  REPORTS_DIR=$(CI)/reports OBJECTS_DIR=$(CI)/objects DONT_USE_CELLS="$(DONT_USE)" \
+	  do-3_4_place_resized do-3_5_place_dp
+
+# CI: the top's synthesis with the tile as a black box, for the early check
+CI_TOP := $(BUILD)/turriff_qr_ci
+ci-top-synth:
+	rm -rf $(CI_TOP)
+	$(call orfs,turriff_qr) WORK_HOME=$(CI_TOP) RESULTS_DIR=$(CI_TOP)/results LOG_DIR=$(CI_TOP)/logs \
+	  REPORTS_DIR=$(CI_TOP)/reports OBJECTS_DIR=$(CI_TOP)/objects DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 
 FORCE:

@@ -1,0 +1,74 @@
+Testbench, coverage and mutants
+===============================
+
+The top-level testbench ``tb/turriff_qr_tb.sv`` was run by the sign-off
+command on the RTL (``signoff run signoff/turriff_qr.toml --only
+lock,design,bench``). Its twelve runs compare every results-out beat with the
+model's vectors in ``tests/cases``.
+
+First run
+---------
+
+Eleven runs passed and ``core_reset`` failed::
+
+  BENCH FAIL 10 errors, after: ERROR clk 40596: results-out beat 0 (job 0 panel column 0 beat 0) differs
+
+The cause was in the testbench. In the case of a core reset during the
+factorization, the matrix-in source was rewound only after a held AXI read, so
+for 20 cycles it offered the next job's first beat as a stale beat, and the
+valid/ready rule kept it on the port until the next panel job took it as its
+beat 0. ALPHA of column 0 then left the tree as -2.25 instead of +0.909. The
+design followed the interface in every cycle. The rewind now happens in the
+reset branch, and all sixteen items pass::
+
+  PASS  bench        16 of 16 items passed, 36 s
+  figures: bench_trailing_cycles=33509 bench_column_loop_cycles=53
+
+Both figures equal the model's (``model/cycles.py``).
+
+Coverage
+--------
+
+``--only coverage`` on the same RTL::
+
+  lines     98.888 % (at least 90), 1867 of 1888 covered
+  branches  98.009 % (at least 90), 837 of 854 covered
+
+Most uncovered lines are special cases of ``fp_add`` that the tree never sees.
+
+Mutants
+-------
+
+``--only mutants -j 4`` took about 14 minutes. Control mutants pass. Over all
+modules 25 of 30 were caught (83.3%, the bar is 85%), in each of three runs.
+
+=========  ==========================================================  ==========================================
+survivor   change                                                      reading
+=========  ==========================================================  ==========================================
+7          ``u_norm.nan_event`` stuck at 0                              A NaN in the norm unit needs a NaN or
+                                                                       infinite alpha or sigma. The tree flags a
+                                                                       NaN as it passes, and a NaN tau or scale
+                                                                       makes every w_k NaN in the tiles, so FLAGS
+                                                                       is the same for every input.
+13         NaN read as infinity in ``u_other_from32`` of lane 1,       Reached only by a NaN w_k. Two cases were
+           tile 7 (the w_k operand of c_k)                             added (a NaN in the last row and column,
+                                                                       then NaNs in row 0 of columns 16 to 31);
+                                                                       neither caught it, because the wrong
+                                                                       infinities of tile 7 turn into NaN over
+                                                                       the later column steps before R is final.
+14         step decode of ``beta_done`` in the norm unit               The flags of mul(s, r) count only when
+                                                                       alpha is infinite, and tau is NaN first.
+16         bit 30 of the second Newton correction of rsqrt stuck at 0  After the first step y1 never exceeds
+                                                                       1/sqrt(X), so the correction is at least
+                                                                       2^31 and bit 30 is always 0.
+20         bit 0 of the reciprocal seed stuck at 1                     Two Newton steps make the result
+                                                                       insensitive to the seed's last bit for
+                                                                       the tau values reached.
+=========  ==========================================================  ==========================================
+
+Survivors 7, 14 and 16 change no output for any FP32 input, by the reasoning
+above, which the tool's proof did not settle. Survivor 13 is open. The miss
+stands in ``signoff/pending``.
+
+The runs were made at commits d7ffe28 (first bench run), 08f0299 (bench,
+mutants) and f666373 to 367ff17 for coverage.
