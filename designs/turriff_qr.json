@@ -31,7 +31,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/qr.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "qr_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/turriff_qr/config.mk", "sdc": ["flow/turriff_qr/func.sdc"]},
   "goal": {"figure": "bench_trailing_cycles", "claimed": null},

@@ -1,6 +1,7 @@
 #!/bin/bash
 R=$(cd "$(dirname "$0")/../../.." && pwd)
 cd $R
+mkdir -p build/unit_tile
 tests/unit/tile/build_bench.sh > build/unit_tile/build.log 2>&1 || { echo "0 passed, 1 failed: bench build, see build/unit_tile/build.log"; exit 1; }
 passed=0
 failed=0
