@@ -71,6 +71,25 @@ $(TILE)/views/qr_tile.lef: $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/h
 	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE)/views PLACED_ODB=$(TILE)/results/3_6_place_repair_timing.odb || exit 1; \
 	done
 
+# clock tree and routing, from the repaired placement
+$(TILE)/hash/route: FORCE
+	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,end),flow/qr_tile/func.sdc flow/lib/post_cts.tcl)
+
+$(TILE)/results/4_cts.odb: $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/hash/route
+	cp $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/results/3_place.odb
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-cts
+
+$(TILE)/results/5_1_grt.odb: $(TILE)/results/4_cts.odb
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-grt
+
+$(TILE)/results/5_route.odb: $(TILE)/results/5_1_grt.odb
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: qr_tile-cts qr_tile-grt qr_tile-route
+qr_tile-cts: $(TILE)/results/4_cts.odb
+qr_tile-grt: $(TILE)/results/5_1_grt.odb
+qr_tile-route: $(TILE)/results/5_route.odb
+
 .PHONY: qr_tile-synth qr_tile-floorplan qr_tile-place qr_tile-views
 qr_tile-synth: $(TILE)/results/1_synth.odb
 qr_tile-floorplan: $(TILE)/results/2_floorplan.odb
@@ -140,6 +159,7 @@ CI_TOP := $(BUILD)/turriff_qr_ci
 ci-top-synth:
 	rm -rf $(CI_TOP)
 	$(call orfs,turriff_qr) WORK_HOME=$(CI_TOP) RESULTS_DIR=$(CI_TOP)/results LOG_DIR=$(CI_TOP)/logs \
-	  REPORTS_DIR=$(CI_TOP)/reports OBJECTS_DIR=$(CI_TOP)/objects DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+	  REPORTS_DIR=$(CI_TOP)/reports OBJECTS_DIR=$(CI_TOP)/objects DONT_USE_CELLS="$(DONT_USE_SYNTH)" \
+	  do-yosys-canonicalize do-yosys
 
 FORCE:

@@ -526,3 +526,12 @@ clock domains. Each tile has two chains, and the top has two chains on ``clk`` a
 one on ``axi_aclk``. The tile chains pass through the top to its west-edge scan
 pins. Scan ports stand in the RTL, with outputs tied low until the flow stitches
 them.
+
+Utilization
+-----------
+
+Utilization is the standard-cell area over the core area less the macros, their
+halos and the placement blockages over the channels between macros. The
+channels carry the macros' pins and nets, so in the tile the figure is that of
+the logic band below the macros, which must hold the logic on its own. The
+starting utilization of the tile is 53%.

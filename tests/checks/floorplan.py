@@ -262,15 +262,16 @@ if "utilization" in target:
     elif halo_x is None:
         report("utilization", False, "-", "no halo to take off the core")
     else:
+        # the blockages over the macro channels belong to the keep-outs, so the
+        # figure is that of the logic band below the macros
         reserved = union_area([clip(keepout, core) for _, _, keepout in keepouts])
-        free = core_area - reserved
-        value = 100.0 * cell_area / free
         blockages = [box_tuple(blockage.getBBox()) for blockage in block.getBlockages()]
         band = core_area - union_area([clip(k, core) for _, _, k in keepouts] + [clip(b, core) for b in blockages])
+        value = 100.0 * cell_area / band if band > 0 else 100.0
         note = (f"{stage}, {um(um(cell_area, dbu), dbu):.0f} um2 of cells over "
-                f"{um(um(free, dbu), dbu):.0f} um2")
-        if blockages and band > 0:
-            note += f", {100.0 * cell_area / band:.1f}% of the area outside blockages"
+                f"{um(um(band, dbu), dbu):.0f} um2 outside macros, halos and blockages")
+        if blockages:
+            note += f", {100.0 * cell_area / (core_area - reserved):.1f}% counting the blocked channels as free"
         passed = abs(value - target["utilization"]) <= UTILIZATION_TOLERANCE
         if not passed:
             note = f"target {target['utilization']:g} +- {UTILIZATION_TOLERANCE:g} points; " + note
