@@ -1,5 +1,6 @@
 run,block,stage reached,setup WNS slow (ps),setup TNS slow (ps),hold WNS slow (ps),hold WNS fast (ps),placement overflow,DRC count,standard cell area (um2),core area (um2),utilization (%),cells,SLVT (%),date,commit
-qr_tile_trial_place,qr_tile,placement (3_6),104.1,0.0,7.1,0.0,0.099,not routed,3699,20313,46.8,28892,0.0,2026-12-22,(to be filled at commit)
-qr_tile_place_53,qr_tile,placement (3_6),116.7,0.0,7.4,0.1,0.100,not routed,3707,19565,51.8,28917,0.0,2026-12-22,(to be filled at commit)
-turriff_qr_place,turriff_qr,placement (3_6),-23.3,-47.0,12.0,1.1,0.0996,not routed,7722,191411,25.7,59565,0.1,2026-12-22,(to be filled at commit)
-turriff_qr_strip24,turriff_qr,floorplan (failed in 2_4 pdn),,,,,,not routed,,,,,,2026-12-22,(to be filled at commit)
+qr_tile_trial_place,qr_tile,placement (3_6),104.1,0.0,7.1,0.0,0.099,not routed,3699,20313,46.8,28892,0.0,2026-12-22,2fb40f1
+qr_tile_place_53,qr_tile,placement (3_6),116.7,0.0,7.4,0.1,0.100,not routed,3707,19565,51.8,28917,0.0,2026-12-22,2fb40f1
+turriff_qr_place,turriff_qr,placement (3_6),-23.3,-47.0,12.0,1.1,0.0996,not routed,7722,191411,25.7,59565,0.1,2026-12-22,2fb40f1
+turriff_qr_strip24,turriff_qr,floorplan (failed in 2_4 pdn),,,,,,not routed,,,,,,2026-12-22,2fb40f1
+turriff_qr_place_2,turriff_qr,placement (3_6),-43.5,-46.1,12.1,1.2,0.0993,not routed,7640,191411,25.5,58756,0.1,2026-12-22,e1c09bc
