@@ -535,3 +535,61 @@ halos and the placement blockages over the channels between macros. The
 channels carry the macros' pins and nets, so in the tile the figure is that of
 the logic band below the macros, which must hold the logic on its own. The
 starting utilization of the tile is 53%.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is 147.96 by 136.35 um, with a core of 145.8 by 134.19 um. Its ten macros
+(16.72 by 42.0 um each) stand in two rows of five across the north part of the
+core, 84 um high. Each row holds, from the west, a panel or buffer pair, the T
+macro and a second pair. The macros of a pair are mirrored (MY and R0), so their
+pin edges (M4) face a shared channel of 12 um. The two T macros stand one above
+the other in R0 and share the third channel to their west, which puts them
+between the lanes' operand paths of both pairs. The channels and the gaps
+between macro backs are placement blockages.
+
+The logic band below the macros holds every standard cell. From the 3,707 um2
+of cells at placement and the 53% starting utilization, it needs about
+7,000 um2, which a band of 48 um over the core's width gives. Every tile pin
+is on the south edge, on M5. Signals use M1 to M5. The supply has rails on M1
+and M2 and straps up to M5, where the block's supply pins lie.
+
+The tile's ports face registers of the top at the foot of each tile column. Of
+the 1,176 ps period the top keeps 700 ps for its register and the wire across
+the near row, so each tile port has a budget of 700 ps in ``func``. In
+``shift`` the budget is the top's 3.0 ns plus 0.5 ns for the wire.
+
+Top
+~~~
+
+The die is 632.88 by 305.64 um (2.07 to 1). The tiles stand in two rows of four
+above an 18 um strip along the south edge, with channels of 10.8 um between
+them. Column c holds tile 2c in the near (south) row and tile 2c + 1 in the far
+row, above the pins of stream words 4c to 4c + 3. The top's own logic is placed
+in the strip, and in the channels where the strip does not hold it.
+
+The 1,024 stream data pins stand on the south edge on M5, in the scratchpad's
+order: 32-bit words of ``mat_in_data`` and ``res_out_data`` alternate from the
+west end, word 0 first, spread evenly over each tile column's width. The valid
+and ready pins stand in the middle channel. AXI4-Lite, clocks, resets and scan
+pins stand on the west edge on M4. The north and east edges carry no pins. The
+order is written in ``flow/turriff_qr/pin_order.txt``.
+
+Signals use M1 to M7, and the far row is fed and drained across the near row on
+M6 and M7. The supply is a mesh on M8 and M9, joined by stacked vias to the
+tiles' M5 supply pins and to M5 straps over the strip, whose rows have rails on
+M1 and M2. The static drop is shared as 0.5% of the supply in the tile and
+2.5% in the top.
+
+Clocking
+~~~~~~~~
+
+Both clock pins stand on the west edge. Until the clock trees are built, every
+figure is taken with ideal clocks. The trees are to hang the SRAMs' clock pins
+on the register tree of each tile, balance the top's tree against the tiles'
+insertion delay from their timing views, and balance the ``axi_aclk`` tree to
+the ``clk`` tree at the registers that cross.
+
