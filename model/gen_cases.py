@@ -78,6 +78,28 @@ def nan_pivot_panel_32():
     return a
 
 
+def nan_tile7_panel_32():
+    """NaN pivot values that reach R only through the tile that holds row 14.
+
+    Columns 0 to 13 are e_j + 0.5 e_14, so each step j reflects rows j and 14
+    alone and row 14 of v stays positive. Columns 16 to 31 hold a NaN in row 0,
+    so their c_k are NaN from step 0 on, and row 14 of those columns is final at
+    step 14. A c_k that is infinite rather than NaN would leave -inf there."""
+    rng = np.random.default_rng(3203)
+    a = np.zeros((32, 32), dtype=np.float32)
+    for j in range(14):
+        a[j, j] = 1.0
+        a[14, j] = 0.5
+    a[14, 14] = 1.0
+    a[15, 14] = 0.5
+    a[15, 15] = 1.0
+    a[16, 15] = 0.5
+    a[:, 16:32] = rng.standard_normal((32, 16)).astype(np.float32)
+    bits = a.view(np.uint32)
+    bits[0, 16:32] = NAN_INPUT
+    return bits
+
+
 def overflow_panel_32():
     rng = np.random.default_rng(3201)
     a = rng.standard_normal((32, 32)).astype(np.float32)
@@ -208,6 +230,13 @@ def build_special():
     panel = qr.panel_job(matrix, 32)
     if panel.flags != qr.FLAG_DONE | qr.FLAG_NAN:
         print("  pivot NaN panel flags %02x, expected NAN" % panel.flags)
+        misses += 1
+    entries.append(panel_entry(panel, matrix, 32))
+
+    matrix = nan_tile7_panel_32()
+    panel = qr.panel_job(matrix, 32)
+    if panel.flags != qr.FLAG_DONE | qr.FLAG_NAN:
+        print("  row 14 NaN panel flags %02x, expected NAN" % panel.flags)
         misses += 1
     entries.append(panel_entry(panel, matrix, 32))
 
