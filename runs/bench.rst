@@ -39,8 +39,15 @@ Most uncovered lines are special cases of ``fp_add`` that the tree never sees.
 Mutants
 -------
 
-``--only mutants -j 4`` took about 14 minutes. Control mutants pass. Over all
-modules 25 of 30 were caught (83.3%, the bar is 85%), in each of three runs.
+``--only mutants -j 4`` took about 14 minutes. Control mutants pass in every
+run. Over all modules 25 of 30 were caught (83.3%, the bar is 85%) in each of
+the first three runs, and 26 of 30 (86.7%) in the fourth, after the case for
+survivor 13 was added::
+
+  FAIL  mutants      2 of 3 items passed, 830 s
+        fail pending/all: nothing fails under the pending row turriff_qr:mutants:all: remove the row
+
+The row was then removed from ``signoff/pending``.
 
 =========  ==========================================================  ==========================================
 survivor   change                                                      reading
@@ -50,12 +57,13 @@ survivor   change                                                      reading
                                                                        NaN as it passes, and a NaN tau or scale
                                                                        makes every w_k NaN in the tiles, so FLAGS
                                                                        is the same for every input.
-13         NaN read as infinity in ``u_other_from32`` of lane 1,       Reached only by a NaN w_k. Two cases were
-           tile 7 (the w_k operand of c_k)                             added (a NaN in the last row and column,
-                                                                       then NaNs in row 0 of columns 16 to 31);
-                                                                       neither caught it, because the wrong
-                                                                       infinities of tile 7 turn into NaN over
-                                                                       the later column steps before R is final.
+13         NaN read as infinity in ``u_other_from32`` of lane 1,       Caught in the fourth run. A NaN in the last
+           tile 7 (the w_k operand of c_k)                             row and column, and NaNs in row 0 of columns
+                                                                       16 to 31, did not reach it, because the wrong
+                                                                       infinities of tile 7 turned into NaN over the
+                                                                       later steps. The panel whose NaN pivot values
+                                                                       reach R only through row 14, with row 14 of
+                                                                       every v positive, leaves -inf in R(14, k).
 14         step decode of ``beta_done`` in the norm unit               The flags of mul(s, r) count only when
                                                                        alpha is infinite, and tau is NaN first.
 16         bit 30 of the second Newton correction of rsqrt stuck at 0  After the first step y1 never exceeds
@@ -67,8 +75,9 @@ survivor   change                                                      reading
 =========  ==========================================================  ==========================================
 
 Survivors 7, 14 and 16 change no output for any FP32 input, by the reasoning
-above, which the tool's proof did not settle. Survivor 13 is open. The miss
-stands in ``signoff/pending``.
+above, which the tool's proof did not settle. Survivor 20 is not shown to be
+equivalent.
 
-The runs were made at commits d7ffe28 (first bench run), 08f0299 (bench,
-mutants) and f666373 to 367ff17 for coverage.
+The runs were made at commits d7ffe28 (first bench run), 08f0299 (bench and
+the first mutant runs), 367ff17 (coverage) and the commit that added the row-14
+case (bench 16 of 16, mutants 26 of 30).
