@@ -28,3 +28,11 @@ reduction tree, with the distributor at 4,880 cells.
 
 After the swap to scan flops, the tile placed 2,540 SDFH flops and the top
 5,131. No SLVT cell was used in the tile and 81 (0.1%) in the top.
+
+Size check
+----------
+
+``signoff run --only size`` on the netlists of this run passed at both levels
+(``synth_cells=27834`` for the tile, ``synth_cells=52432`` for the top, whose
+count leaves out the cells inside ``qr_tile``). The check's bound is 1.5 times
+the ``cells`` of each limits file.
