@@ -4,3 +4,4 @@ qr_tile_place_53,qr_tile,placement (3_6),116.7,0.0,7.4,0.1,0.100,not routed,3707
 turriff_qr_place,turriff_qr,placement (3_6),-23.3,-47.0,12.0,1.1,0.0996,not routed,7722,191411,25.7,59565,0.1,2026-12-22,2fb40f1
 turriff_qr_strip24,turriff_qr,floorplan (failed in 2_4 pdn),,,,,,not routed,,,,,,2026-12-22,2fb40f1
 turriff_qr_place_2,turriff_qr,placement (3_6),-43.5,-46.1,12.1,1.2,0.0993,not routed,7640,191411,25.5,58756,0.1,2026-12-22,e1c09bc
+qr_tile_route_1,qr_tile,global route (failed GRT-0116; 4809 overflow),,,,,,not routed,,,,,,2026-12-22,1f44abe
