@@ -13,9 +13,9 @@ except where the table says otherwise.
 ====================  =====  =====  ========  =========================================================
 port                  dir    width  clock     description
 ====================  =====  =====  ========  =========================================================
-``clk``               in     1               core clock, 850 MHz
+``clk``               in     1                core clock, 850 MHz
 ``rst_n``             in     1      clk       core reset, synchronous, active low
-``axi_aclk``          in     1               AXI4-Lite clock, ``clk`` divided by two
+``axi_aclk``          in     1                AXI4-Lite clock, ``clk`` divided by two
 ``axi_aresetn``       in     1      axi_aclk  AXI reset, synchronous, active low
 ``mat_in_data``       in     512    clk       matrix-in beat
 ``mat_in_valid``      in     1      clk       matrix-in beat valid
@@ -41,9 +41,9 @@ port                  dir    width  clock     description
 ``s_axi_rvalid``      out    1      axi_aclk
 ``s_axi_rready``      in     1      axi_aclk  not registered, it enables the read data register
 ``irq``               out    1      axi_aclk  interrupt, a level
-``scan_en``           in     1               scan enable, 0 in ``func``
-``scan_in``           in     19              chain inputs: 2t and 2t + 1 for tile t, 16 and 17 top ``clk``, 18 ``axi_aclk``
-``scan_out``          out    19              chain outputs, in the same order
+``scan_en``           in     1                scan enable, 0 in ``func``
+``scan_in``           in     19               chain inputs: 2t and 2t + 1 for tile t, 16 and 17 top ``clk``, 18 ``axi_aclk``
+``scan_out``          out    19               chain outputs, in the same order
 ====================  =====  =====  ========  =========================================================
 
 Streams
@@ -122,42 +122,42 @@ Tile ports
 ``qr_tile`` has every pin on its south edge. Its inputs from the top are registered
 inside the tile, and its outputs come from registers.
 
-================  =====  =====  ==================================================================
-port              dir    width  description
-================  =====  =====  ==================================================================
-``clk``           in     1      core clock
-``rst_n``         in     1      core reset, synchronous, active low, already registered in the top
-``scan_en``       in     1      scan enable
-``scan_in``       in     2      chain inputs
-``scan_out``      out    2      chain outputs
-``cmd_tile``      in     3      the tile's number, tied in the top
-``cmd_valid``     in     1      a command, for one cycle
-``cmd_op``        in     1      0 factor the panel, 1 run a trailing block
-``cmd_buf``       in     1      block buffer of a trailing block
-``cmd_np``        in     6      row pairs of the job, ROWS/16
-``din_valid``     in     1      a stream word to write
-``din_sel``       in     2      0 panel, 2 block buffer 0, 3 block buffer 1
-``din_col``       in     5      column
-``din_pair``      in     5      row pair
-``din_data``      in     64     the word
-``dout_req``      in     1      a stream word to read
-``dout_sel``      in     2      0 panel, 1 T, 2 block buffer 0, 3 block buffer 1
-``dout_col``      in     5      column
-``dout_pair``     in     5      row pair, or beat of a T column
-``dout_valid``    out    1      the word read
-``dout_data``     out    64
-``up_valid``      out    1      an up-link value
-``up_tag``        out    2      0 SUM, 1 ALPHA, 2 SIGMA
-``up_zero``       out    1      with SIGMA: the tile's rows below the diagonal are all zero
-``up_data``       out    34     wide value
-``dn_valid``      in     1      a down-link value
-``dn_tag``        in     2      0 SUM, 1 BETA, 2 TAU, 3 SCALE
-``dn_data``       in     34     wide value
-``status_busy``   out    1      a command runs
-``status_loop``   out    1      a column loop is open (between sigma sent and scale registered)
-``status_overflow`` out  1      an OVERFLOW event, for one cycle
-``status_nan``    out    1      a NAN event, for one cycle
-================  =====  =====  ==================================================================
+====================  =====  =====  ==================================================================
+port                  dir    width  description
+====================  =====  =====  ==================================================================
+``clk``               in     1      core clock
+``rst_n``             in     1      core reset, synchronous, active low, already registered in the top
+``scan_en``           in     1      scan enable
+``scan_in``           in     2      chain inputs
+``scan_out``          out    2      chain outputs
+``cmd_tile``          in     3      the tile's number, tied in the top
+``cmd_valid``         in     1      a command, for one cycle
+``cmd_op``            in     1      0 factor the panel, 1 run a trailing block
+``cmd_buf``           in     1      block buffer of a trailing block
+``cmd_np``            in     6      row pairs of the job, ROWS/16
+``din_valid``         in     1      a stream word to write
+``din_sel``           in     2      0 panel, 2 block buffer 0, 3 block buffer 1
+``din_col``           in     5      column
+``din_pair``          in     5      row pair
+``din_data``          in     64     the word
+``dout_req``          in     1      a stream word to read
+``dout_sel``          in     2      0 panel, 1 T, 2 block buffer 0, 3 block buffer 1
+``dout_col``          in     5      column
+``dout_pair``         in     5      row pair, or beat of a T column
+``dout_valid``        out    1      the word read
+``dout_data``         out    64     the word
+``up_valid``          out    1      an up-link value
+``up_tag``            out    2      0 SUM, 1 ALPHA, 2 SIGMA
+``up_zero``           out    1      with SIGMA: the tile's rows below the diagonal are all zero
+``up_data``           out    34     wide value
+``dn_valid``          in     1      a down-link value
+``dn_tag``            in     2      0 SUM, 1 BETA, 2 TAU, 3 SCALE
+``dn_data``           in     34     wide value
+``status_busy``       out    1      a command runs
+``status_loop``       out    1      a column loop is open (between sigma sent and scale registered)
+``status_overflow``   out    1      an OVERFLOW event, for one cycle
+``status_nan``        out    1      a NAN event, for one cycle
+====================  =====  =====  ==================================================================
 
 Stream words reach the tile through its input registers. A ``din`` word that stands
 in the input register in cycle n is written to its macro at the end of cycle n. A ``dout`` request that stands

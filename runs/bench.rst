@@ -52,7 +52,7 @@ The row was then removed from ``signoff/pending``.
 =========  ==========================================================  ==========================================
 survivor   change                                                      reading
 =========  ==========================================================  ==========================================
-7          ``u_norm.nan_event`` stuck at 0                              A NaN in the norm unit needs a NaN or
+7          ``u_norm.nan_event`` stuck at 0                             A NaN in the norm unit needs a NaN or
                                                                        infinite alpha or sigma. The tree flags a
                                                                        NaN as it passes, and a NaN tau or scale
                                                                        makes every w_k NaN in the tiles, so FLAGS

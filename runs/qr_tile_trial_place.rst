@@ -32,14 +32,14 @@ analysis, so the resizer saw a constant net and left it alone. The flow now
 reads ``flow.sdc``, which sources the functional SDC and removes that case
 analysis. Sign-off still reads ``func.sdc`` and ``shift.sdc``.
 
-========================  ==========  ==========
-figure                    this run    next run
-========================  ==========  ==========
-core (um)                 145.8x139.3 145.8x134.2
-band utilization          46.8%       51.8%
-slow setup WNS            +104.1 ps   +116.7 ps
-scan_en slew              18.8 ns     buffered
-========================  ==========  ==========
+========================  ============  ==========
+figure                    this run      next run
+========================  ============  ==========
+core (um)                 145.8x139.3   145.8x134.2
+band utilization          46.8%         51.8%
+slow setup WNS            +104.1 ps     +116.7 ps
+scan_en slew              18.8 ns       buffered
+========================  ============  ==========
 
 Clocks are ideal at this stage and the SRAM views are typical only, so these
 slacks are estimates. Nothing was routed.
