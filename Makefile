@@ -25,7 +25,7 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 config_until = $(shell sed -n '1,/^\# $(2)/p' flow/$(1)/config.mk)
 define hash
 	@mkdir -p $(dir $(1))
-	@{ printf '%s\n' '$(2)'; cat $(sort $(3)); } | sha1sum > $(1).new
+	@{ printf '%s\n' '$(subst ','\'',$(2))'; cat $(sort $(3)); } | sha1sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -73,22 +73,52 @@ $(TILE)/views/qr_tile.lef: $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/h
 
 # clock tree and routing, from the repaired placement
 $(TILE)/hash/route: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,end),flow/qr_tile/func.sdc flow/lib/post_cts.tcl)
+	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,routing),flow/qr_tile/func.sdc flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clocks.tcl)
+$(TILE)/hash/grt: FORCE
+	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,end),flow/qr_tile/fastroute.tcl flow/qr_tile/pre_grt.tcl)
 
 $(TILE)/results/4_cts.odb: $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/hash/route
 	cp $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/results/3_place.odb
 	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-cts
 
-$(TILE)/results/5_1_grt.odb: $(TILE)/results/4_cts.odb
+$(TILE)/results/5_1_grt.odb: $(TILE)/results/4_cts.odb $(TILE)/hash/grt
 	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-grt
 
-$(TILE)/results/5_route.odb: $(TILE)/results/5_1_grt.odb
-	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TILE)/results/5_3_fillcell.odb: $(TILE)/results/5_1_grt.odb
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell
 
-.PHONY: qr_tile-cts qr_tile-grt qr_tile-route
+# ECO on the routed database
+$(TILE)/hash/eco: FORCE
+	$(call hash,$@,,flow/lib/eco.tcl)
+
+$(TILE)/results/5_route.odb: $(TILE)/results/5_3_fillcell.odb $(TILE)/hash/eco
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# final database, GDS and hand-off views
+$(TILE)/results/6_final.odb: $(TILE)/results/5_route.odb
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TILE)/results/6_final.gds: $(TILE)/results/6_final.odb
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-gds
+
+$(TILE)/final/qr_tile.lef: $(TILE)/results/6_final.gds $(TILE)/hash/views
+	for corner in slow fast typical; do \
+	  $(call orfs,qr_tile) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE)/final VIEW_SPEF=$(TILE)/results/6_final.spef \
+	    PLACED_ODB=$(TILE)/results/6_final.odb || exit 1; \
+	done
+	cp $(TILE)/results/6_final.gds $(TILE)/final/qr_tile.gds
+	cp $(TILE)/results/6_final.v $(TILE)/final/qr_tile.v
+	cp $(TILE)/results/6_final.spef $(TILE)/final/qr_tile.spef
+	cp flow/qr_tile/func.sdc $(TILE)/final/qr_tile.sdc
+
+.PHONY: qr_tile-cts qr_tile-grt qr_tile-route qr_tile-final qr_tile-gds qr_tile-handoff
 qr_tile-cts: $(TILE)/results/4_cts.odb
 qr_tile-grt: $(TILE)/results/5_1_grt.odb
 qr_tile-route: $(TILE)/results/5_route.odb
+qr_tile-final: $(TILE)/results/6_final.odb
+qr_tile-gds: $(TILE)/results/6_final.gds
+qr_tile-handoff: $(TILE)/final/qr_tile.lef
 
 .PHONY: qr_tile-synth qr_tile-floorplan qr_tile-place qr_tile-views
 qr_tile-synth: $(TILE)/results/1_synth.odb
@@ -107,7 +137,7 @@ $(TOP)/hash/floorplan: FORCE
 $(TOP)/hash/place: FORCE
 	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,end),flow/turriff_qr/func.sdc $(SCAN) flow/lib/place_report.tcl)
 
-$(TOP)/results/1_synth.odb: $(TOP)/hash/synth $(TILE)/views/qr_tile.lef
+$(TOP)/results/1_synth.odb: $(TOP)/hash/synth $(TILE)/final/qr_tile.lef
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE_SYNTH)" clean_synth
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 
@@ -119,10 +149,59 @@ $(TOP)/results/3_6_place_repair_timing.odb: $(TOP)/results/2_floorplan.odb $(TOP
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl \
 	  RUN_LOG_NAME_STEM=3_7_place_report PLACED_ODB=3_6_place_repair_timing.odb
 
-.PHONY: turriff_qr-synth turriff_qr-floorplan turriff_qr-place
+$(TOP)/hash/route: FORCE
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,end),flow/turriff_qr/func.sdc flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clocks.tcl)
+
+$(TOP)/results/4_cts.odb: $(TOP)/results/3_6_place_repair_timing.odb $(TOP)/hash/route
+	cp $(TOP)/results/3_6_place_repair_timing.odb $(TOP)/results/3_place.odb
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-cts
+
+$(TOP)/results/5_1_grt.odb: $(TOP)/results/4_cts.odb
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-grt
+
+$(TOP)/results/5_3_fillcell.odb: $(TOP)/results/5_1_grt.odb
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell
+
+$(TOP)/results/5_route.odb: $(TOP)/results/5_3_fillcell.odb $(TILE)/hash/eco
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP)/results/6_final.gds: $(TOP)/results/6_final.odb
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-gds
+
+$(TOP)/hash/views: FORCE
+	$(call hash,$@,,flow/turriff_qr/func.sdc flow/lib/abstract.tcl flow/turriff_qr/pin_order.txt)
+
+$(TOP)/final/turriff_qr.lef: $(TOP)/results/6_final.gds $(TOP)/hash/views
+	for corner in slow fast typical; do \
+	  $(call orfs,turriff_qr) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP)/final VIEW_SPEF=$(TOP)/results/6_final.spef \
+	    PLACED_ODB=$(TOP)/results/6_final.odb || exit 1; \
+	done
+	cp $(TOP)/results/6_final.gds $(TOP)/final/turriff_qr.gds
+	cp $(TOP)/results/6_final.v $(TOP)/final/turriff_qr.v
+	cp $(TOP)/results/6_final.spef $(TOP)/final/turriff_qr.spef
+	cp flow/turriff_qr/func.sdc $(TOP)/final/turriff_qr.sdc
+	cp flow/turriff_qr/pin_order.txt $(TOP)/final/turriff_qr_pin_order.txt
+
+.PHONY: turriff_qr-synth turriff_qr-floorplan turriff_qr-place turriff_qr-cts turriff_qr-grt turriff_qr-route turriff_qr-final turriff_qr-gds turriff_qr-handoff
+turriff_qr-handoff: $(TOP)/final/turriff_qr.lef
 turriff_qr-synth: $(TOP)/results/1_synth.odb
 turriff_qr-floorplan: $(TOP)/results/2_floorplan.odb
 turriff_qr-place: $(TOP)/results/3_6_place_repair_timing.odb
+turriff_qr-cts: $(TOP)/results/4_cts.odb
+turriff_qr-grt: $(TOP)/results/5_1_grt.odb
+turriff_qr-route: $(TOP)/results/5_route.odb
+turriff_qr-final: $(TOP)/results/6_final.odb
+turriff_qr-gds: $(TOP)/results/6_final.gds
+
+# whole sign-off: both levels to GDS, the tile's hand-off views, then the
+# sign-off command and the project's own checks
+.PHONY: signoff
+signoff: qr_tile-handoff turriff_qr-handoff
+	tests/signoff.sh
 
 # layout pictures of the placed levels
 .PHONY: pictures

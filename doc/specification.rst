@@ -546,10 +546,19 @@ The tile is 147.96 by 136.35 um, with a core of 145.8 by 134.19 um. Its ten macr
 (16.72 by 42.0 um each) stand in two rows of five across the north part of the
 core, 84 um high. Each row holds, from the west, a panel or buffer pair, the T
 macro and a second pair. The macros of a pair are mirrored (MY and R0), so their
-pin edges (M4) face a shared channel of 12 um. The two T macros stand one above
-the other in R0 and share the third channel to their west, which puts them
-between the lanes' operand paths of both pairs. The channels and the gaps
-between macro backs are placement blockages.
+pin edges (M4) face a shared channel of 24 um. The two T macros stand one above
+the other in R0 with a channel of 12 um to their west, against the back of the
+first pair, which puts them between the lanes' operand paths of both pairs. The
+backs of the T column and the second pair stand 2.16 um apart, two halos.
+
+The channels are sized by their nets. The macros block M1 to M4, and M5 over a
+macro can only be reached from a horizontal layer, so every net of a north
+macro runs down its channel past the south macro on M3 and M5. A pair channel
+carries the nets of four macros (about 560) and the T channel those of two.
+At the flow's 25% derating a 12 um channel gives about 440 vertical tracks on
+M3 and M5, and 24 um about 880. The first tile routed with 12 um pair channels
+overflowed at their edges. The channels and the gaps between macro backs are
+placement blockages.
 
 The logic band below the macros holds every standard cell. From the 3,707 um2
 of cells at placement and the 53% starting utilization, it needs about
@@ -587,9 +596,11 @@ M1 and M2. The static drop is shared as 0.5% of the supply in the tile and
 Clocking
 ~~~~~~~~
 
-Both clock pins stand on the west edge. Until the clock trees are built, every
-figure is taken with ideal clocks. The trees are to hang the SRAMs' clock pins
-on the register tree of each tile, balance the top's tree against the tiles'
-insertion delay from their timing views, and balance the ``axi_aclk`` tree to
-the ``clk`` tree at the registers that cross.
-
+Both clock pins stand on the west edge. In each tile the SRAMs' clock pins are
+taken off the tree before it is built, and each SRAM then gets a clock buffer
+beside its pin, fed from the net that feeds the nearest register leaf buffer.
+The SRAMs then see the register tree's latency, where the tree builder would
+have put them on a macro tree of their own, clocked well before the registers
+that read them. The top's tree takes the tiles' insertion delay from their
+timing views, and the ``axi_aclk`` tree is balanced to the ``clk`` tree at the
+registers that cross.

@@ -10,6 +10,15 @@ gds = "build/qr_tile/results/6_final.gds"
 name = "fakeram_256x64"
 model = "tb/models/fakeram_256x64.v"
 
+# The scan ports stand in the RTL with their outputs tied low. The flow swaps
+# every flop for a scan flop after the floorplan and stitches the chains after
+# global placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["flow/qr_tile/func.sdc"]

@@ -39,10 +39,11 @@ step unit_tile timeout 2700 tests/unit/tile/run_all.sh
 step unit_top_star timeout 900 tests/unit/top/run.sh tb_star
 step unit_top timeout 1800 tests/unit/top/run.sh tb_top
 step check_bad_inputs timeout 900 tests/checks/run_bad_inputs.sh
+step check_reset_x timeout 900 tests/checks/reset_x.sh
 
 # sign-off: lock, design, bench, coverage and mutants
 step signoff_bench_top timeout 3600 signoff run signoff/turriff_qr.toml --only lock,design,bench,coverage --out build/ci/signoff_bench_top
-step signoff_bench_tile timeout 3600 signoff run signoff/qr_tile.toml --only lock,design,bench --out build/ci/signoff_bench_tile
+step signoff_bench_tile timeout 3600 signoff run signoff/qr_tile.toml --only lock,design,bench,coverage --out build/ci/signoff_bench_tile
 step signoff_mutants_top timeout 5400 signoff run signoff/turriff_qr.toml --only mutants -j 4 --out build/ci/signoff_mutants_top
 
 wait $flow

@@ -83,8 +83,39 @@ proc scan::free_output {block name} {
   }
 }
 
+# The side of the die that a placed port stands on, or "" before pin placement
+proc scan::port_side {block name} {
+  set bterm [$block findBTerm $name]
+  set die [$block getDieArea]
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] eq "NONE"} continue
+    set box [$bpin getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return north
+  }
+  return ""
+}
+
+# serpentine over bands of the first coordinate, in the given direction
+proc scan::serpentine {entries band ascending} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry along across inst
+    set row [expr {$along / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$across : $across}] $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 [expr {$ascending ? "-increasing" : "-decreasing"}] $keyed]
+  return $keyed
+}
+
 # Chains are cut from one serpentine walk over each domain's flops, in bands
-# of 10 um, so that neighbours in a chain are neighbours on the die.
+# of 10 um, so that neighbours in a chain are neighbours on the die. Where the
+# scan ports are already placed on one side, each chain instead takes a slice
+# of the flops across that side and walks it out and back, so that it starts
+# and ends next to its ports.
 proc scan::stitch {chains} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -95,10 +126,7 @@ proc scan::stitch {chains} {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock [scan::clock_root [[$inst findITerm CLK] getNet]]
     if {$clock eq ""} { utl::error FLW 9014 "no clock port found for [$inst getName]" }
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend flops $clock [list $row $key $inst]
+    dict lappend flops $clock [concat [$inst getLocation] [list $inst]]
   }
 
   set per_domain {}
@@ -106,17 +134,51 @@ proc scan::stitch {chains} {
 
   dict for {clock indices} $per_domain {
     if {![dict exists $flops $clock]} { utl::error FLW 9015 "no scan flops on $clock" }
-    set walk [lsort -integer -index 1 [dict get $flops $clock]]
-    set walk [lsort -integer -index 0 $walk]
-    set count [llength $walk]
+    set located [dict get $flops $clock]
+    set count [llength $located]
     set parts [llength $indices]
-    set first 0
-    set part 0
-    foreach index $indices {
-      incr part
-      set last [expr {$part * $count / $parts - 1}]
+    set side [scan::port_side $block "scan_out\[[lindex $indices 0]\]"]
+
+    set walks {}
+    if {$side eq ""} {
+      set entries {}
+      foreach entry $located {
+        lassign $entry x y inst
+        lappend entries [list $y $x $inst]
+      }
+      set walk [scan::serpentine $entries $band 1]
+      for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * $count / $parts}]
+        set last [expr {($part + 1) * $count / $parts - 1}]
+        lappend walks [lrange $walk $first $last]
+      }
+    } else {
+      # along runs away from the ports, across runs along their side
+      set entries {}
+      foreach entry $located {
+        lassign $entry x y inst
+        switch $side {
+          west { lappend entries [list $x $y $inst] }
+          east { lappend entries [list [expr {-$x}] $y $inst] }
+          south { lappend entries [list $y $x $inst] }
+          north { lappend entries [list [expr {-$y}] $x $inst] }
+        }
+      }
+      set entries [lsort -integer -index 1 $entries]
+      for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * $count / $parts}]
+        set last [expr {($part + 1) * $count / $parts - 1}]
+        set slice [lrange $entries $first $last]
+        set half [expr {[llength $slice] / 2}]
+        set out [scan::serpentine [lrange $slice 0 [expr {$half - 1}]] $band 1]
+        set back [scan::serpentine [lrange $slice $half end] $band 0]
+        lappend walks [concat $out $back]
+      }
+    }
+
+    foreach index $indices walk $walks {
       set previous [scan::port_net $block "scan_in\[$index\]"]
-      foreach entry [lrange $walk $first $last] {
+      foreach entry $walk {
         set flop [lindex $entry 2]
         set si [$flop findITerm SI]
         if {[$si getNet] ne "NULL"} { $si disconnect }
@@ -130,8 +192,7 @@ proc scan::stitch {chains} {
       }
       scan::free_output $block "scan_out\[$index\]"
       [$block findBTerm "scan_out\[$index\]"] connect $previous
-      utl::info FLW 9016 "chain $index on $clock: [expr {$last - $first + 1}] flops"
-      set first [expr {$last + 1}]
+      utl::info FLW 9016 "chain $index on $clock: [llength $walk] flops[expr {$side eq "" ? "" : ", out and back from the $side side"}]"
     }
   }
 }

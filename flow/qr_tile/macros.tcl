@@ -25,15 +25,24 @@ set height [expr {[$master getHeight] / double($dbu)}]
 # The pins sit on M4 at the west edge in R0. Rows start on an M4 track, so
 # every pin lands on one.
 set pitch 0.048
-set channel 12.0
-set gap [expr {floor(($core_right - $core_left - 5 * $width - 3 * $channel) / 2 / $pitch) * $pitch}]
 set north_row [expr {floor(($core_top - $height) / $pitch) * $pitch}]
 set south_row [expr {$north_row - $height}]
 
+# channel widths
+# A pair channel takes the pins of four macros, and every net of the north
+# pair runs down it past the south pair, since M5 over a macro can only be
+# reached from a horizontal layer that the macro blocks. The T channel takes
+# two macros, and the backs of t0 and p2 stand two halos apart.
+set back_gap 2.16
+set free [expr {$core_right - $core_left - 5 * $width - $back_gap}]
+set t_channel [expr {floor($free / 5 / $pitch) * $pitch}]
+set pair_channel [expr {floor(($free - $t_channel) / 2 / $pitch) * $pitch}]
+
 # columns from the west: pair A, the T column with its channel, pair B
 set x_pair_a $core_left
-set x_t [expr {$x_pair_a + 2 * $width + $channel + $gap + $channel}]
-set x_pair_b [expr {$x_t + $width + $gap}]
+set x_t [expr {$x_pair_a + 2 * $width + $pair_channel + $t_channel}]
+set x_pair_b [expr {$x_t + $width + $back_gap}]
+utl::info FLW 9003 "pair channels [format %.2f $pair_channel] um, T channel [format %.2f $t_channel] um"
 
 proc place_memory {memories slot x y orient} {
   place_macro -macro_name [dict get $memories $slot] \
@@ -42,15 +51,14 @@ proc place_memory {memories slot x y orient} {
 
 # south row: panel and the first T macro
 place_memory $memories p0 $x_pair_a $south_row MY
-place_memory $memories p1 [expr {$x_pair_a + $width + $channel}] $south_row R0
+place_memory $memories p1 [expr {$x_pair_a + $width + $pair_channel}] $south_row R0
 place_memory $memories t0 $x_t $south_row R0
 place_memory $memories p2 $x_pair_b $south_row MY
-place_memory $memories p3 [expr {$x_pair_b + $width + $channel}] $south_row R0
+place_memory $memories p3 [expr {$x_pair_b + $width + $pair_channel}] $south_row R0
 
 # north row: block buffers and the second T macro
 place_memory $memories c0 $x_pair_a $north_row MY
-place_memory $memories c1 [expr {$x_pair_a + $width + $channel}] $north_row R0
+place_memory $memories c1 [expr {$x_pair_a + $width + $pair_channel}] $north_row R0
 place_memory $memories t1 $x_t $north_row R0
 place_memory $memories c2 $x_pair_b $north_row MY
-place_memory $memories c3 [expr {$x_pair_b + $width + $channel}] $north_row R0
-
+place_memory $memories c3 [expr {$x_pair_b + $width + $pair_channel}] $north_row R0

@@ -1,7 +1,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BLOCK_DIR := $(PROJECT_DIR)/flow/turriff_qr
 LIB_DIR_FLOW := $(PROJECT_DIR)/flow/lib
-TILE_VIEWS := $(PROJECT_DIR)/build/qr_tile/views
+TILE_VIEWS := $(PROJECT_DIR)/build/qr_tile/final
 
 export DESIGN_NAME = turriff_qr
 export DESIGN_NICKNAME = turriff_qr
@@ -66,4 +66,12 @@ export SKIP_LAST_GASP = 0
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LIB_DIR_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(LIB_DIR_FLOW)/post_cts.tcl
+
+# final report and GDS
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report.
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_rc.tcl
+export ADDITIONAL_GDS = $(TILE_VIEWS)/qr_tile.gds
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_VIEWS)/qr_tile_typical.lib

@@ -138,6 +138,30 @@ expect_fail slvt_empty slvt_share python3 tests/checks/slvt_share.py "$cases/slv
 expect_fail slvt_missing slvt_share python3 tests/checks/slvt_share.py "$cases/no_such.v"
 expect_pass slvt_20 python3 tests/checks/slvt_share.py "$cases/slvt_20.v"
 
+# reset four-state simulation
+if tests/cases/checks/reset_awready.sh "$out/reset_awready" > "$out/reset_awready.log" 2>&1; then
+  expect_fail reset_awready reset_x tests/checks/reset_x.sh "$out/reset_awready/rtl" "$out/reset_awready/sim"
+else
+  echo "WRONG reset_awready: the case could not be generated (see $out/reset_awready.log)"
+  wrong=$((wrong + 1))
+fi
+expect_fail reset_missing reset_x tests/checks/reset_x.sh "$out/no_such_rtl" "$out/reset_missing"
+
+# scan shift
+scan() {
+  python3 tests/checks/scan_shift.py --work "$out/scan_$1" "${@:2}"
+}
+expect_pass scan_tile scan tile "$cases/scan_tile.v"
+expect_pass scan_top scan top "$cases/scan_top.v" "$cases/scan_tile.v"
+expect_fail scan_tile_skip scan_chain_0 scan tile_skip "$cases/scan_tile_skip.v"
+expect_fail scan_tile_cut scan_chain_0 scan tile_cut "$cases/scan_tile_cut.v"
+expect_fail scan_tile_enable scan_chain_0 scan tile_enable "$cases/scan_tile_enable.v"
+expect_fail scan_tile_gate scan_chain_1 scan tile_gate "$cases/scan_tile_gate.v"
+expect_fail scan_tile_orphan chained_flops scan tile_orphan "$cases/scan_tile_orphan.v"
+expect_fail scan_top_crossed scan_chain_0 scan top_crossed "$cases/scan_top_crossed.v" "$cases/scan_tile.v"
+expect_fail scan_top_no_tile scan_shift scan top_no_tile "$cases/scan_top.v"
+expect_fail scan_missing scan_shift scan missing "$cases/no_such.v"
+
 if [ "$wrong" -ne 0 ]; then
   echo "$wrong cases went wrong"
   exit 1
