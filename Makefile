@@ -25,6 +25,7 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 config_until = $(shell sed -n '1,/^\# $(2)/p' flow/$(1)/config.mk)
 define hash
 	@mkdir -p $(dir $(1))
+	@cat $(sort $(3)) > /dev/null
 	@{ printf '%s\n' '$(subst ','\'',$(2))'; cat $(sort $(3)); } | sha1sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
@@ -75,7 +76,7 @@ $(TILE)/views/qr_tile.lef: $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/h
 $(TILE)/hash/route: FORCE
 	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,routing),flow/qr_tile/func.sdc flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clocks.tcl)
 $(TILE)/hash/grt: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,end),flow/qr_tile/fastroute.tcl flow/qr_tile/pre_grt.tcl)
+	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,end),flow/qr_tile/pre_grt.tcl)
 
 $(TILE)/results/4_cts.odb: $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/hash/route
 	cp $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/results/3_place.odb
@@ -133,9 +134,9 @@ TOP := $(BUILD)/turriff_qr
 $(TOP)/hash/synth: FORCE
 	$(call hash,$@,$(DONT_USE_SYNTH) $(call config_until,turriff_qr,floorplan),$(RTL) flow/turriff_qr/func.sdc flow/turriff_qr/flow.sdc flow/lib/memories.sh)
 $(TOP)/hash/floorplan: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,placement),flow/turriff_qr/tiles.tcl flow/turriff_qr/pins.tcl flow/turriff_qr/pin_order.txt flow/turriff_qr/pdn.tcl $(SCAN))
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,placement),flow/turriff_qr/tiles.tcl flow/turriff_qr/pins.tcl flow/turriff_qr/pin_order.txt flow/turriff_qr/pdn.tcl $(SCAN) $(TILE)/final/qr_tile.lef)
 $(TOP)/hash/place: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,end),flow/turriff_qr/func.sdc $(SCAN) flow/lib/place_report.tcl)
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,end),flow/turriff_qr/func.sdc $(SCAN) flow/turriff_qr/scan_stitch.tcl flow/lib/place_report.tcl)
 
 $(TOP)/results/1_synth.odb: $(TOP)/hash/synth $(TILE)/final/qr_tile.lef
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE_SYNTH)" clean_synth
@@ -150,7 +151,7 @@ $(TOP)/results/3_6_place_repair_timing.odb: $(TOP)/results/2_floorplan.odb $(TOP
 	  RUN_LOG_NAME_STEM=3_7_place_report PLACED_ODB=3_6_place_repair_timing.odb
 
 $(TOP)/hash/route: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,end),flow/turriff_qr/func.sdc flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clocks.tcl)
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,end),flow/turriff_qr/func.sdc flow/lib/pre_cts.tcl flow/turriff_qr/pre_cts.tcl flow/turriff_qr/post_cts.tcl $(TILE)/final/qr_tile_slow.lib $(TILE)/final/qr_tile_fast.lib)
 
 $(TOP)/results/4_cts.odb: $(TOP)/results/3_6_place_repair_timing.odb $(TOP)/hash/route
 	cp $(TOP)/results/3_6_place_repair_timing.odb $(TOP)/results/3_place.odb

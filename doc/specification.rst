@@ -525,7 +525,10 @@ the tester and ``scan_en`` is 1. Every flop is a scan flop. Clock gates are
 clock domains. Each tile has two chains, and the top has two chains on ``clk`` and
 one on ``axi_aclk``. The tile chains pass through the top to its west-edge scan
 pins. Scan ports stand in the RTL, with outputs tied low until the flow stitches
-them.
+them. The top's chains start and end at their pins, and at the top every scan
+input and output passes an AND gate with ``scan_en`` beside its pin. In
+``func`` the scan ports are then constants, so no chain has to cross the die
+from or to the west edge within the stream budgets.
 
 Utilization
 -----------
@@ -601,6 +604,13 @@ taken off the tree before it is built, and each SRAM then gets a clock buffer
 beside its pin, fed from the net that feeds the nearest register leaf buffer.
 The SRAMs then see the register tree's latency, where the tree builder would
 have put them on a macro tree of their own, clocked well before the registers
-that read them. The top's tree takes the tiles' insertion delay from their
-timing views, and the ``axi_aclk`` tree is balanced to the ``clk`` tree at the
-registers that cross.
+that read them.
+
+The top's tree builder takes the tiles' insertion delay from their timing
+views and estimates clock wires as M5. After the tree, buffers are put ahead
+of each tile's clock pin and at the root of ``axi_aclk`` until the mean
+arrival of each group at SS is within 15 ps of the mean arrival at the top's
+``clk`` registers. A tile's registers count as its pin's arrival plus the mean
+of the shortest and longest clock paths of its slow view. ``axi_aclk`` is
+balanced to ``clk`` because every AXI register that reads or writes the core
+crosses between the two.

@@ -5,3 +5,5 @@ turriff_qr_place,turriff_qr,placement (3_6),-23.3,-47.0,12.0,1.1,0.0996,not rout
 turriff_qr_strip24,turriff_qr,floorplan (failed in 2_4 pdn),,,,,,not routed,,,,,,2026-12-22,2fb40f1
 turriff_qr_place_2,turriff_qr,placement (3_6),-43.5,-46.1,12.1,1.2,0.0993,not routed,7640,191411,25.5,58756,0.1,2026-12-22,e1c09bc
 qr_tile_route_1,qr_tile,global route (failed GRT-0116; 4809 overflow),,,,,,not routed,,,,,,2026-12-22,1f44abe
+qr_tile_route_2_run5,qr_tile,global route (overflow 554; stopped in the incremental round),,,,,,not routed,,,,,,2026-12-23,b1d04dd
+qr_tile_route_2,qr_tile,global route (5_1),-132.9,-2731.5,,,0 (global route),not routed,,,,,,2026-12-23,b1d04dd

@@ -10,16 +10,20 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(PLACED_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A routed tile is timed on its extracted wires and built tree.
+# A routed block is timed on its extracted wires and built tree, and a block
+# with a tree but no routing on placement estimates.
 set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
-set ::clock_tree_built $routed
+set tree [expr {$routed || ([info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE))}]
+set ::clock_tree_built $tree
 set ::timing_view 1
-read_sdc $::env(FUNC_SDC)
 if {$routed} {
-  set_propagated_clock [all_clocks]
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
+}
+read_sdc $::env(FUNC_SDC)
+if {$tree} {
+  set_propagated_clock [all_clocks]
 }
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib

@@ -34,6 +34,7 @@ if {$setup < 0 || $hold < 0} {
   }
 
   remove_fillers
+  read_guides $::env(RESULTS_DIR)/route.guide
   global_route -start_incremental
   if {$setup < 0} { repair_timing -setup -setup_margin 0 -skip_last_gasp }
   if {$hold < 0} { repair_timing -hold -hold_margin 5 -allow_setup_violations }

@@ -69,14 +69,11 @@ export POST_CTS_TCL = $(LIB_DIR_FLOW)/post_cts.tcl
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # routing
-# The logic band carries every east-west net under the macro rows, and about
-# 1,600 nets cross its middle against some 1,700 horizontal tracks at the
-# platform's flat 25% derating. M4 and M5, which the cells' pins leave free,
-# are derated less.
-export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
-
-# Global routing keeps about 600 overflow at the middle of the band, where the
-# nets of both lanes and the ten macros' read data cross, and 30 extra rounds
-# do not lower it. The detailed router takes the routes from there.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# With the platform's flat 25% derating, global routing kept about 550
+# overflow at the middle of the band, where the nets of both lanes and the
+# read data of all ten macros cross, and its incremental rounds after repair
+# did not end. The layer adjustments of pre_grt.tcl bring it to a few. Timing
+# is repaired on the routed database instead of after global routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1

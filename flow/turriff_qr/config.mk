@@ -1,7 +1,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BLOCK_DIR := $(PROJECT_DIR)/flow/turriff_qr
 LIB_DIR_FLOW := $(PROJECT_DIR)/flow/lib
-TILE_VIEWS := $(PROJECT_DIR)/build/qr_tile/final
+export TILE_VIEWS := $(PROJECT_DIR)/build/qr_tile/final
 
 export DESIGN_NAME = turriff_qr
 export DESIGN_NICKNAME = turriff_qr
@@ -52,7 +52,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(LIB_DIR_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk 16 clk 17 axi_aclk 18
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(LIB_DIR_FLOW)/connect.tcl
@@ -66,8 +66,8 @@ export SKIP_LAST_GASP = 0
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(LIB_DIR_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(LIB_DIR_FLOW)/post_cts.tcl
+export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 
 # final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis

@@ -3,7 +3,6 @@
 set -u
 
 here=$(dirname "$0")
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
 tile_netlist=build/qr_tile/results/6_final.v
 top_netlist=build/turriff_qr/results/6_final.v
 tile_spef=build/qr_tile/results/6_final.spef
@@ -16,7 +15,6 @@ func_sdc=flow/turriff_qr/func.sdc
 shift_sdc=flow/turriff_qr/shift.sdc
 out=build/flat_timing
 threads=2
-session_limit=3600
 
 usage() {
   cat <<EOF
@@ -92,7 +90,7 @@ fi
 
 # inputs
 mkdir -p "$out"
-rm -rf "$out"/func_* "$out"/shift_* "$out/summary.txt"
+rm -rf "$out"/func_* "$out"/shift_* "$out/summary.txt" "$out/worst.txt"
 inputs="$here/flat_timing.tcl /opt/signoff/sdc.tcl $func_sdc $shift_sdc flow/qr_tile/config.mk"
 if [ -n "$tile_odb" ]; then inputs="$inputs $tile_odb"; else inputs="$inputs $tile_netlist"; fi
 if [ -n "$top_odb" ]; then inputs="$inputs $top_odb"; else inputs="$inputs $top_netlist"; fi
@@ -151,6 +149,7 @@ fi
 # The tile's flow lists the cells of every Vt and the SRAM views. The top's
 # list would add the tile's own Liberty view, which must not stand in for its
 # netlist here.
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
 libraries=$(make -s -C "$flow_home" DESIGN_CONFIG="$PWD/flow/qr_tile/config.mk" \
   print-SLOW_LIB_FILES print-FAST_LIB_FILES 2> "$out/libraries.log")
 slow_libraries=$(sed -n 's/^SLOW_LIB_FILES: //p' <<< "$libraries")
@@ -167,7 +166,10 @@ for file in $slow_libraries $fast_libraries; do
 done
 
 # one session for each mode and corner
+session_limit=3600
 summary=$out/summary.txt
+worst=$out/worst.txt
+: > "$worst"
 printf '%-6s %-5s %12s %14s %8s %12s %14s %8s %8s\n' mode corner "setup (ps)" "setup tns" failing \
   "hold (ps)" "hold tns" failing seconds > "$summary"
 for mode in func shift; do
@@ -193,8 +195,8 @@ for mode in func shift; do
       failed=1
     fi
 
-    # Errors, and warnings about the netlists, parasitics or constraints, mean
-    # that something was not read as written.
+    # Any error or warning means that a library, netlist, SPEF or SDC was not
+    # read as written, so each one fails the run.
     errors=$(grep -E "^(Error|Warning)" "$session/session.log" | head -3)
     if [ -n "$errors" ]; then
       fail "$mode/$corner tool: $(head -1 <<< "$errors") (see $session/session.log)"
@@ -208,10 +210,11 @@ for mode in func shift; do
       printf '%-6s %-5s %12s %14s %8s %12s %14s %8s %8s\n' "$mode" "$corner" "$setup" "$setup_tns" \
         "$setup_failing" "$hold" "$hold_tns" "$hold_failing" "$seconds" >> "$summary"
     fi
+    grep "^WORST " "$session/session.log" | cut -d' ' -f2- >> "$worst"
   done
 done
 
-cat "$summary"
+cat "$summary" "$worst"
 if [ "$failed" -ne 0 ]; then
   echo "FAIL flat_timing (reports under $out)"
   exit 1

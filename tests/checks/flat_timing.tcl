@@ -3,6 +3,9 @@ set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set failures 0
 set started [clock seconds]
+
+# Some ASAP7 cells carry a timing group on an output pin, which the reader
+# ignores with a warning (1212) each time.
 suppress_msg 1212
 
 proc fail {reason} {
@@ -23,8 +26,9 @@ proc read_text {file} {
 
 # liberty
 # Every condition of the ICG's falling arc from CLK holds once scan_en is 1,
-# and the timer then drops the default arc beside it. The SEQ files are read
-# from a copy without that condition, as the sign-off command does.
+# and the timer then drops the default arc beside it, so that in shift no
+# register behind a clock gate is clocked. The SEQ files are read from a copy
+# without that condition, as the sign-off command does.
 step liberty
 file mkdir $out/liberty
 foreach library $::env(FLAT_LIBS) {
@@ -183,12 +187,20 @@ if {$hold < 0} {
 
 # reports
 step reports
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pin} -digits 1 > $out/setup_paths.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pin} -digits 1 > $out/hold_paths.rpt
 report_checks -path_delay max -group_path_count 1000 -slack_max 0 -format end -digits 1 > $out/setup_failing.rpt
 report_checks -path_delay min -group_path_count 1000 -slack_max 0 -format end -digits 1 > $out/hold_failing.rpt
+foreach check {setup hold} {
+  set text [read_text $out/${check}_paths.rpt]
+  if {[regexp {Startpoint: (\S+)} $text -> from] && [regexp {Endpoint: (\S+)} $text -> to]} {
+    puts "WORST $mode $corner $check from $from to $to"
+  } else {
+    fail "reports: no path in $out/${check}_paths.rpt"
+  }
+}
 
 step done
 puts [format "RESULT %s %s setup %.1f %.1f %d hold %.1f %.1f %d seconds %d" $mode $corner \

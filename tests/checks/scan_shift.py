@@ -34,6 +34,8 @@ FLOP = re.compile(r"^SDFHx[1-4]_ASAP7_75t_(R|L|SL)$")
 GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
+# The top gates each scan output with scan_en, which the shift holds at 1.
+SCAN_OUT_GATE = re.compile(r"^AND2x\w*_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 IDENTIFIER = re.compile(r"^[A-Za-z_][\w$]*$")
 
@@ -349,7 +351,7 @@ class Design:
                         continue
                     if pin != "A" or "Y" not in pins or len(pins["Y"]) != 1:
                         continue
-                    if BUFFER.match(master):
+                    if BUFFER.match(master) or SCAN_OUT_GATE.match(master):
                         following = [(pins["Y"][0], inversions)]
                     elif INVERTER.match(master):
                         following = [(pins["Y"][0], inversions + 1)]

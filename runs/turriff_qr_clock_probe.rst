@@ -1,0 +1,59 @@
+turriff_qr clock tree trials
+============================
+
+The top's clock tree was built in trial sessions on a placement of the top
+over the tile's views, without timing repair, to find what the flow's tree
+step needs before the top is run in full. The placement used the tile's
+placed views first and then views written from the tile's clock-tree
+database. Slacks are from placement estimates.
+
+Tile views without a tree
+-------------------------
+
+The tile's placed view gives its clock pin 1,301 fF, the pins of all its
+flops, and no insertion delay::
+
+  pin("clk") { ... capacitance : 1301.3328; ... max_clock_tree_path 304.8 }
+
+The tree builder then inserted 842 delay buffers and clocked the top's
+registers up to 7 ns late (setup -6,478 ps, hold -6,785 ps). The top is built
+only on views of a tile with its tree, whose clock pin is 19 fF.
+
+Clock wires and latency
+-----------------------
+
+With views from the tile's clock-tree database (insertion 248 to 505 ps at
+SS), the core tree still reached its registers between 1,000 and 1,250 ps,
+while the 120 ``axi_aclk`` registers were reached at about 110 ps. Every path
+between the two clocks then missed by up to 830 ps. The platform estimates
+clock wires at 51 ohm/um. With M5's 19 ohm/um for the tree
+(``flow/turriff_qr/pre_cts.tcl``) the tree builder inserted 54 delay buffers
+instead of 428, and the mean core arrival was 1,068 ps. Eleven of the delay
+buffers stand at the root of the register tree, where the tree builder delays
+it by the tiles' insertion delay.
+
+Balance after the tree
+----------------------
+
+``flow/turriff_qr/post_cts.tcl`` measures each group's mean arrival at SS
+after the tree and puts buffers ahead of each tile's clock pin, and at the
+root of ``axi_aclk``, until the group is within 15 ps of the top's registers.
+A tile counts with the mean of its view's shortest and longest clock paths
+(360.8 ps). In the trial it added 34 buffers at the tiles, which the tree had
+left 108 to 129 ps early, and 30 at ``axi_aclk``::
+
+  [INFO FLW-9082] u_tile7: 5 delay buffers, -0.0 ps ahead of the top's registers
+  [INFO FLW-9082] axi_aclk: 30 delay buffers, 12.4 ps ahead of the top's registers
+  mean clk 1066.7 axi 1056.0
+
+One buffer's delay varied from 8 to 55 ps with where it stood, and a round
+that took the count from the last buffer put 15 buffers on one tile and left
+it 355 ps late, so a round adds four at most.
+
+After the balance and before repair, setup at SS was -171.2 ps, on the tile
+chains' scan inputs and outputs (the chains cross the die from the west-edge
+pins) and on distributor nets to the far east tile. Each scan input and
+output is now gated by ``scan_en`` at its pin (``flow/turriff_qr/scan_stitch.tcl``),
+so in ``func`` every chain is cut from its pins. The trial's hold misses (up
+to -306 ps on registers between the clocks) were read before the SDC was
+read again after the balance, so they are not judged here.
