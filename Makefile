@@ -25,8 +25,8 @@ orfs = $(MAKE) -C $(FLOW_HOME) \
 config_until = $(shell sed -n '1,/^\# $(2)/p' flow/$(1)/config.mk)
 define hash
 	@mkdir -p $(dir $(1))
-	@cat $(sort $(3)) > /dev/null
-	@{ printf '%s\n' '$(subst ','\'',$(2))'; cat $(sort $(3)); } | sha1sum > $(1).new
+	@$(if $(strip $(3)),cat $(sort $(3)) > /dev/null,true)
+	@{ printf '%s\n' '$(subst ','\'',$(2))'; $(if $(strip $(3)),cat $(sort $(3)),true); } | sha1sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -76,7 +76,9 @@ $(TILE)/views/qr_tile.lef: $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/h
 $(TILE)/hash/route: FORCE
 	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,routing),flow/qr_tile/func.sdc flow/lib/pre_cts.tcl flow/lib/post_cts.tcl flow/lib/sram_clocks.tcl)
 $(TILE)/hash/grt: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,end),flow/qr_tile/pre_grt.tcl)
+	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,detailed routing),flow/qr_tile/pre_grt.tcl)
+$(TILE)/hash/drt: FORCE
+	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,end),)
 
 $(TILE)/results/4_cts.odb: $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/hash/route
 	cp $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/results/3_place.odb
@@ -85,7 +87,7 @@ $(TILE)/results/4_cts.odb: $(TILE)/results/3_6_place_repair_timing.odb $(TILE)/h
 $(TILE)/results/5_1_grt.odb: $(TILE)/results/4_cts.odb $(TILE)/hash/grt
 	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-grt
 
-$(TILE)/results/5_3_fillcell.odb: $(TILE)/results/5_1_grt.odb
+$(TILE)/results/5_3_fillcell.odb: $(TILE)/results/5_1_grt.odb $(TILE)/hash/drt
 	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell
 
 # ECO on the routed database

@@ -57,3 +57,23 @@ output is now gated by ``scan_en`` at its pin (``flow/turriff_qr/scan_stitch.tcl
 so in ``func`` every chain is cut from its pins. The trial's hold misses (up
 to -306 ps on registers between the clocks) were read before the SDC was
 read again after the balance, so they are not judged here.
+
+First clock tree in the flow
+----------------------------
+
+The flow's tree step (``turriff_qr_cts_1``) then ran on the placement of
+``turriff_qr_place_3`` with the tile's clock-tree views. The tree builder
+inserted 58 delay buffers, and the balance put 35 buffers ahead of the tiles
+and 32 at ``axi_aclk``::
+
+  [INFO FLW-9082] u_tile5: 4 delay buffers, -38.2 ps ahead of the top's registers
+  [INFO FLW-9082] axi_aclk: 32 delay buffers, -11.6 ps ahead of the top's registers
+
+Setup repair cleared all 234 failing endpoints (WNS +0.1 ps). Hold repair
+found 2,705 endpoints, inserted 360 buffers and stopped at -196.4 ps
+(RSZ-0064), the worst on registers of the sequencer that the AXI registers
+write. The paths between the two clocks carry 108 ps of hold uncertainty for
+the ±100 ps window, and the core tree reaches its own registers over a spread
+of about 250 ps, so a register at the late end of the core tree misses hold
+from an AXI register at the mean. The spread of the core tree, and the hold
+of the paths between the clocks, are the top's open clock work.

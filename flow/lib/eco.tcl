@@ -33,6 +33,7 @@ if {$setup < 0 || $hold < 0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  set_dont_use $::env(DONT_USE_CELLS)
   remove_fillers
   read_guides $::env(RESULTS_DIR)/route.guide
   global_route -start_incremental
@@ -54,9 +55,13 @@ if {$setup < 0 || $hold < 0} {
   }
   utl::info FLW 9051 "$touched pins on changed cells, their nets routed again"
 
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set rounds {}
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    set rounds [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$rounds
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

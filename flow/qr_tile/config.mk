@@ -77,3 +77,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# detailed routing
+# The router left 22 to 46 violations from its 17th round on, and its rounds
+# after the 30th took up to ten minutes each, so it stops after 20 rounds and
+# the violations left are listed with the run.
+export DETAILED_ROUTE_END_ITERATION = 20
