@@ -81,3 +81,19 @@ equivalent.
 The runs were made at commits d7ffe28 (first bench run), 08f0299 (bench and
 the first mutant runs), 367ff17 (coverage) and the commit that added the row-14
 case (bench 16 of 16, mutants 26 of 30).
+
+Coverage of the tile
+--------------------
+
+The tile's own configuration, whose bench is the top's testbench with the
+tile at ``dut.u_tile0``, was run with coverage at commit f1725b2 (the RTL of
+96cb24f)::
+
+  signoff run signoff/qr_tile.toml --only lock,design,bench,coverage --out build/cov_tile
+  PASS  bench        15 of 15 items passed, 40 s
+  PASS  coverage     3 of 3 items passed, 42 s
+  lines     98.545 % (at least 90), 1490 of 1512 covered
+  branches  97.252 % (at least 90), 637 of 655 covered
+
+The first uncovered lines listed are in ``fp_add`` (lines 140 to 145). The
+whole list of 22 lines was not read. CI now runs coverage on both levels.

@@ -7,7 +7,12 @@ macros block M1 to M4, and M5 over a macro can only be reached from a
 horizontal layer, so every net of a north macro must run down its channel.
 The pair channels were widened to 24 um and the T channel set to 12 um, with
 the backs of the T column and the second pair two halos apart
-(``flow/qr_tile/macros.tcl``). The tile was placed again on the same RTL.
+(``flow/qr_tile/macros.tcl``). The tile was placed again on the same RTL::
+
+  cells 28942 (scan flops 2540, plain flops 0)
+  utilization 51.8% of 7159 um2 free of macros and halos
+  slow setup wns 119.2 tns 0.0 hold wns 7.8
+  fast setup wns 281.3 tns 0.0 hold wns 0.3
 
 The clock tree now takes the SRAM clock pins off the tree before it is built
 and hangs each on a buffer fed from the net that feeds the nearest register
