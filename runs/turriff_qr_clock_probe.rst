@@ -72,8 +72,20 @@ and 32 at ``axi_aclk``::
 Setup repair cleared all 234 failing endpoints (WNS +0.1 ps). Hold repair
 found 2,705 endpoints, inserted 360 buffers and stopped at -196.4 ps
 (RSZ-0064), the worst on registers of the sequencer that the AXI registers
-write. The paths between the two clocks carry 108 ps of hold uncertainty for
-the ±100 ps window, and the core tree reaches its own registers over a spread
-of about 250 ps, so a register at the late end of the core tree misses hold
-from an AXI register at the mean. The spread of the core tree, and the hold
-of the paths between the clocks, are the top's open clock work.
+write. A report on the tree's database (placement estimates) shows the
+cause::
+
+  mean clk 1108.7 axi 1131.1                       (SS)
+  u_axi_regs/control_rows[6]$_SDFFE_PN0P_/CLK       551.06   (FF, launch)
+  u_sequencer/job_rows[6]$_DFFE_PP_/CLK             774.06   (FF, capture)
+  inter-clock uncertainty                           108.00
+  slack (VIOLATED)                                 -196.21
+
+The two trees agree at SS, where they were balanced, but at FF the chain of
+32 small buffers at the root of ``axi_aclk`` loses more of its delay than the
+core tree, whose delay is partly wire, and the AXI registers are clocked about
+220 ps ahead of the core's. Paths between the clocks carry 108 ps of hold
+uncertainty for the ±100 ps window on top of that. Setup between the clocks
+has a whole ``axi_aclk`` period, so the next run should balance
+``axi_aclk`` at FF, where hold binds, and check setup at SS. The core tree's
+own spread of about 250 ps is open too.

@@ -8,23 +8,26 @@ estimate_parasitics -placement
 # tree, and the tiles' registers ahead of the top's by the part of their
 # insertion delay that it does not count. Buffers go in ahead of each tile's
 # clock pin and at the root of axi_aclk until each group's mean arrival at the
-# slow corner is within one buffer of the top's registers.
+# fast corner is within 15 ps of the top's registers. The chains lose more of
+# their delay at the fast corner than the wire-heavy core tree, so they are
+# balanced where hold binds, and setup at the slow corner takes the rest.
+set corner fast
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
-# mean insertion delay of a tile, from its slow view
-set handle [open $::env(TILE_VIEWS)/qr_tile_slow.lib]
+# mean insertion delay of a tile, from its view at that corner
+set handle [open $::env(TILE_VIEWS)/qr_tile_$corner.lib]
 set view [read $handle]
 close $handle
 set insertion [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view]
-if {[llength $insertion] != 4} { utl::error FLW 9081 "no clock tree path in the tile's slow view" }
+if {[llength $insertion] != 4} { utl::error FLW 9081 "no clock tree path in the tile's $corner view" }
 set tile_insertion [expr {([lindex $insertion 1] + [lindex $insertion 3]) / 2.0}]
 utl::info FLW 9085 "tile insertion delay [format %.1f $tile_insertion] ps"
 
-proc pin_arrival {name} {
+proc pin_arrival {name corner} {
   sta::worst_slack_cmd max
   set pin [get_pins $name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $times clk slow]]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
 # one buffer between a net and some of its loads
@@ -44,7 +47,7 @@ proc delay_stage {block master net loads name} {
   return $output
 }
 
-set target [mean_clock_arrival clk slow]
+set target [mean_clock_arrival clk $corner]
 
 set tiles {}
 foreach inst [$block getInsts] {
@@ -53,7 +56,7 @@ foreach inst [$block getInsts] {
 
 # A group's buffers go in a few at a time, as many as the delay of the last
 # ones says it still needs, at most four a round, since one buffer's delay
-# varies from 8 to 55 ps with where it lands.
+# varied from 8 to 55 ps with where it landed.
 proc balance {label behind_script insert_script} {
   set behind [uplevel 1 $behind_script]
   set step 0.0
@@ -79,13 +82,13 @@ proc balance {label behind_script insert_script} {
 set added 0
 foreach name [lsort $tiles] {
   set pin [[$block findInst $name] findITerm clk]
-  incr added [balance $name {expr {$target - [pin_arrival $name/clk] - $tile_insertion}} {
+  incr added [balance $name {expr {$target - [pin_arrival $name/clk $corner] - $tile_insertion}} {
     delay_stage $block $buffer_master [$pin getNet] [list $pin] ${name}_clock_delay_$stage
   }]
 }
 
 set root [[$block findBTerm axi_aclk] getNet]
-incr added [balance axi_aclk {expr {$target - [mean_clock_arrival axi_aclk slow]}} {
+incr added [balance axi_aclk {expr {$target - [mean_clock_arrival axi_aclk $corner]}} {
   delay_stage $block $buffer_master $root [$root getITerms] axi_aclk_delay_$stage
 }]
 utl::info FLW 9084 "$added clock delay buffers"
