@@ -10,3 +10,4 @@ qr_tile_route_2,qr_tile,global route (5_1),-132.9,-2731.5,,,0 (global route),not
 turriff_qr_place_3,turriff_qr,placement (3_6),-2.6,-12.8,12.0,0.1,,not routed,7641,191411,25.5,58884,0.3,2026-12-23,af0805b
 turriff_qr_cts_1,turriff_qr,clock tree (4_1),0.1,0.0,-196.4,,,not routed,,191411,,,,2026-12-23,af0805b
 qr_tile_drt_1,qr_tile,detailed route (stopped at round 39; 22 violations),,,,,,22 (not final),,,,,,2026-12-23,af0805b
+turriff_qr_cts_2,turriff_qr,clock tree (4_1; hold repair not finished),0.5,,-256.2 (start of repair),,,not routed,,191411,,,,2026-12-23,cf469a0

@@ -89,3 +89,22 @@ uncertainty for the ±100 ps window on top of that. Setup between the clocks
 has a whole ``axi_aclk`` period, so the next run should balance
 ``axi_aclk`` at FF, where hold binds, and check setup at SS. The core tree's
 own spread of about 250 ps is open too.
+
+Second clock tree, balanced at FF
+---------------------------------
+
+The tree step was run again (``turriff_qr_cts_2``) with the balance measured at
+FF. The tiles needed 0 to 3 buffers there and ``axi_aclk`` 38::
+
+  [INFO FLW-9085] tile insertion delay 254.3 ps
+  [INFO FLW-9082] axi_aclk: 38 delay buffers, 13.4 ps ahead of the top's registers
+
+Setup repair ended at +0.5 ps. Hold repair found 3,091 endpoints and started
+at -256.2 ps, now on the star's registers that take ``up_data`` from the
+far-east tiles rather than on the AXI paths. A tile counts in the balance with
+the mean of its view's shortest and longest clock paths, and its longest path
+is an SRAM's, whose buffer stands far from the register leaves, so the mean
+is not where its output registers are clocked. The next run should count each
+tile with the mean arrival at its own registers, measured on the tile's
+database and written with its views. The hold repair had not ended when the
+session's work was landed, so this run has no final figures.

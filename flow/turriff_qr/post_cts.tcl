@@ -61,7 +61,8 @@ proc balance {label behind_script insert_script} {
   set behind [uplevel 1 $behind_script]
   set step 0.0
   set added 0
-  while {$behind >= 15 && $added < 80} {
+  set stalled 0
+  while {$behind >= 15 && $added < 80 && $stalled < 3} {
     set count [expr {max(1, min(4, int($behind / max($step, 25.0))))}]
     for {set k 0} {$k < $count} {incr k} {
       uplevel 1 [list set stage $added]
@@ -73,8 +74,9 @@ proc balance {label behind_script insert_script} {
     utl::info FLW 9087 "$label: $count more, from [format %.1f $behind] to [format %.1f $now] ps"
     set step [expr {($behind - $now) / $count}]
     set behind $now
-    if {$step <= 0} { utl::error FLW 9086 "$label: a delay buffer added no delay" }
+    set stalled [expr {$step > 0 ? 0 : $stalled + 1}]
   }
+  if {$stalled} { utl::warn FLW 9086 "$label: the last delay buffers added no delay" }
   utl::info FLW 9082 "$label: $added delay buffers, [format %.1f $behind] ps ahead of the top's registers"
   return $added
 }
