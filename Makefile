@@ -104,16 +104,23 @@ $(TILE)/results/6_final.odb: $(TILE)/results/5_route.odb
 $(TILE)/results/6_final.gds: $(TILE)/results/6_final.odb
 	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" do-gds
 
-$(TILE)/final/qr_tile.lef: $(TILE)/results/6_final.gds $(TILE)/hash/views
+# The views are written to a folder of their own and copied over only where
+# their content changed, so that the top is redone for what changed.
+$(TILE)/final/handoff.stamp: $(TILE)/results/6_final.gds $(TILE)/hash/views
+	rm -rf $(TILE)/final.new && mkdir -p $(TILE)/final.new $(TILE)/final
 	for corner in slow fast typical; do \
 	  $(call orfs,qr_tile) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE)/final VIEW_SPEF=$(TILE)/results/6_final.spef \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE)/final.new VIEW_SPEF=$(TILE)/results/6_final.spef \
 	    PLACED_ODB=$(TILE)/results/6_final.odb || exit 1; \
 	done
-	cp $(TILE)/results/6_final.gds $(TILE)/final/qr_tile.gds
-	cp $(TILE)/results/6_final.v $(TILE)/final/qr_tile.v
-	cp $(TILE)/results/6_final.spef $(TILE)/final/qr_tile.spef
-	cp flow/qr_tile/func.sdc $(TILE)/final/qr_tile.sdc
+	cp $(TILE)/results/6_final.gds $(TILE)/final.new/qr_tile.gds
+	cp $(TILE)/results/6_final.v $(TILE)/final.new/qr_tile.v
+	cp $(TILE)/results/6_final.spef $(TILE)/final.new/qr_tile.spef
+	cp flow/qr_tile/func.sdc $(TILE)/final.new/qr_tile.sdc
+	for file in $(TILE)/final.new/*; do \
+	  cmp -s $$file $(TILE)/final/$$(basename $$file) || cp $$file $(TILE)/final/; \
+	done
+	touch $@
 
 .PHONY: qr_tile-cts qr_tile-grt qr_tile-route qr_tile-final qr_tile-gds qr_tile-handoff
 qr_tile-cts: $(TILE)/results/4_cts.odb
@@ -121,7 +128,7 @@ qr_tile-grt: $(TILE)/results/5_1_grt.odb
 qr_tile-route: $(TILE)/results/5_route.odb
 qr_tile-final: $(TILE)/results/6_final.odb
 qr_tile-gds: $(TILE)/results/6_final.gds
-qr_tile-handoff: $(TILE)/final/qr_tile.lef
+qr_tile-handoff: $(TILE)/final/handoff.stamp
 
 .PHONY: qr_tile-synth qr_tile-floorplan qr_tile-place qr_tile-views
 qr_tile-synth: $(TILE)/results/1_synth.odb
@@ -133,14 +140,14 @@ views: qr_tile-views
 # turriff_qr
 TOP := $(BUILD)/turriff_qr
 
-$(TOP)/hash/synth: FORCE
+$(TOP)/hash/synth: FORCE | $(TILE)/final/handoff.stamp
 	$(call hash,$@,$(DONT_USE_SYNTH) $(call config_until,turriff_qr,floorplan),$(RTL) flow/turriff_qr/func.sdc flow/turriff_qr/flow.sdc flow/lib/memories.sh)
-$(TOP)/hash/floorplan: FORCE
+$(TOP)/hash/floorplan: FORCE | $(TILE)/final/handoff.stamp
 	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,placement),flow/turriff_qr/tiles.tcl flow/turriff_qr/pins.tcl flow/turriff_qr/pin_order.txt flow/turriff_qr/pdn.tcl $(SCAN) $(TILE)/final/qr_tile.lef)
 $(TOP)/hash/place: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,end),flow/turriff_qr/func.sdc $(SCAN) flow/turriff_qr/scan_stitch.tcl flow/lib/place_report.tcl)
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,clock tree),flow/turriff_qr/func.sdc $(SCAN) flow/turriff_qr/scan_stitch.tcl flow/lib/place_report.tcl)
 
-$(TOP)/results/1_synth.odb: $(TOP)/hash/synth $(TILE)/final/qr_tile.lef
+$(TOP)/results/1_synth.odb: $(TOP)/hash/synth
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE_SYNTH)" clean_synth
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 
@@ -152,14 +159,17 @@ $(TOP)/results/3_6_place_repair_timing.odb: $(TOP)/results/2_floorplan.odb $(TOP
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl \
 	  RUN_LOG_NAME_STEM=3_7_place_report PLACED_ODB=3_6_place_repair_timing.odb
 
-$(TOP)/hash/route: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,end),flow/turriff_qr/func.sdc flow/lib/pre_cts.tcl flow/turriff_qr/pre_cts.tcl flow/turriff_qr/post_cts.tcl $(TILE)/final/qr_tile_slow.lib $(TILE)/final/qr_tile_fast.lib)
+$(TOP)/hash/route: FORCE | $(TILE)/final/handoff.stamp
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,routing),flow/turriff_qr/func.sdc flow/lib/pre_cts.tcl flow/turriff_qr/pre_cts.tcl flow/turriff_qr/post_cts.tcl $(TILE)/final/qr_tile_slow.lib $(TILE)/final/qr_tile_fast.lib $(TILE)/final/qr_tile_slow.insertion $(TILE)/final/qr_tile_fast.insertion)
 
 $(TOP)/results/4_cts.odb: $(TOP)/results/3_6_place_repair_timing.odb $(TOP)/hash/route
 	cp $(TOP)/results/3_6_place_repair_timing.odb $(TOP)/results/3_place.odb
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-cts
 
-$(TOP)/results/5_1_grt.odb: $(TOP)/results/4_cts.odb
+$(TOP)/hash/grt: FORCE
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,end),flow/turriff_qr/pre_grt.tcl)
+
+$(TOP)/results/5_1_grt.odb: $(TOP)/results/4_cts.odb $(TOP)/hash/grt
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-grt
 
 $(TOP)/results/5_3_fillcell.odb: $(TOP)/results/5_1_grt.odb

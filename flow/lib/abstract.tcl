@@ -26,6 +26,19 @@ if {$tree} {
   set_propagated_clock [all_clocks]
 }
 
+# Mean arrival at the block's own registers, for the clock balance of the
+# level above: the view's clock tree paths run from the pin to the SRAMs' and
+# the registers' clock pins alike, and the SRAMs' are the longest.
+if {$tree} {
+  set handle [open $views/$::env(DESIGN_NAME)_$corner.insertion w]
+  puts $handle "# mean clock arrival at the registers, ps, $corner corner, written by flow/lib/abstract.tcl"
+  foreach clock [lsort [get_full_name [all_clocks]]] {
+    if {[get_property [get_clocks $clock] is_virtual]} continue
+    puts $handle "$clock [format %.1f [mean_clock_arrival $clock]]"
+  }
+  close $handle
+}
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

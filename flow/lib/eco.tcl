@@ -8,8 +8,12 @@ proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $name
-  foreach corner {slow fast} {
-    read_spef -corner $corner $name
+  if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $name
+    }
+  } else {
+    read_spef $name
   }
 }
 
@@ -24,51 +28,69 @@ extract $::env(RESULTS_DIR)/5_4_eco.spef
 lassign [slacks] setup hold
 
 # repair round
-# The routed database is kept as it is unless a path fails. Otherwise the
-# repairs are placed among the fixed cells and only the nets they touch are
-# routed again.
-if {$setup < 0 || $hold < 0} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# The routed wires are kept as they are. A failing setup path is repaired by
+# swapping its cells for the next faster threshold-voltage flavour (R to L to
+# SL), which shares the cell's layout and pins, so no cell and no pin moves.
+# Buffers, new cells and pin swaps would need their nets routed again, and
+# the resizer's own swap crashed in the global router's callback on a routed
+# database in a trial on the platform's small example design, so the swaps
+# are made here, a round at a time, each round on the paths that still fail.
+# Hold is not repaired here; what fails is listed with the run.
+proc faster_master {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} next] &&
+      ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} next]} { return NULL }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $next]} { return NULL }
   }
+  return [[ord::get_db] findMaster $next]
+}
 
-  set_dont_use $::env(DONT_USE_CELLS)
-  remove_fillers
-  read_guides $::env(RESULTS_DIR)/route.guide
-  global_route -start_incremental
-  if {$setup < 0} { repair_timing -setup -setup_margin 0 -skip_last_gasp }
-  if {$hold < 0} { repair_timing -hold -hold_margin 5 -allow_setup_violations }
-  detailed_placement
-
-  set touched 0
+proc vt_counts {block} {
+  set all 0
+  set slvt 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      incr touched
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    incr all
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  }
+  return [list $all $slvt]
+}
+
+# The specification allows 28% SLVT; the ECO stops at 25%.
+set slvt_limit 25.0
+set swapped 0
+for {set round 1} {$setup < 0 && $round <= 12} {incr round} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} continue
+      dict set cells [get_full_name $inst] $inst
     }
   }
-  utl::info FLW 9051 "$touched pins on changed cells, their nets routed again"
-
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  set rounds {}
-  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    set rounds [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  lassign [vt_counts $block] all slvt
+  set count 0
+  dict for {name inst} $cells {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} continue
+    set next [faster_master [$db_inst getMaster]]
+    if {$next eq "NULL"} continue
+    if {[string match *_ASAP7_75t_SL [$next getName]]} {
+      if {100.0 * ($slvt + 1) / $all > $slvt_limit} continue
+      incr slvt
+    }
+    $db_inst swapMaster $next
+    incr count
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$rounds
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  extract $::env(RESULTS_DIR)/5_4_eco.spef
-  slacks
+  incr swapped $count
+  lassign [slacks] setup hold
+  utl::info FLW 9055 "round $round: [dict size $cells] cells on failing paths, $count swapped"
+  if {$count == 0} break
 }
+lassign [vt_counts $block] all slvt
+utl::info FLW 9051 "$swapped cells swapped in place, SLVT share [format %.1f [expr {100.0 * $slvt / $all}]]%"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -75,3 +75,12 @@ export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_rc.tcl
 export ADDITIONAL_GDS = $(TILE_VIEWS)/qr_tile.gds
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TILE_VIEWS)/qr_tile_typical.lib
+
+# routing
+# Timing is repaired on the routed database by the ECO stage rather than
+# after global routing, whose incremental rounds after repair took hours on
+# the tile. Detailed routing stops after 20 rounds, as on the tile, and the
+# violations left are listed with the run.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 20
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_grt.tcl
