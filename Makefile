@@ -92,10 +92,11 @@ $(TILE)/results/5_3_fillcell.odb: $(TILE)/results/5_1_grt.odb $(TILE)/hash/drt
 
 # ECO on the routed database
 $(TILE)/hash/eco: FORCE
-	$(call hash,$@,,flow/lib/eco.tcl)
+	$(call hash,$@,,flow/lib/eco.tcl flow/lib/eco_apply.tcl)
 
 $(TILE)/results/5_route.odb: $(TILE)/results/5_3_fillcell.odb $(TILE)/hash/eco
 	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,qr_tile) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 
 # final database, GDS and hand-off views
 $(TILE)/results/6_final.odb: $(TILE)/results/5_route.odb
@@ -177,6 +178,7 @@ $(TOP)/results/5_3_fillcell.odb: $(TOP)/results/5_1_grt.odb
 
 $(TOP)/results/5_route.odb: $(TOP)/results/5_3_fillcell.odb $(TILE)/hash/eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 
 $(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -224,6 +226,12 @@ pictures: $(TILE)/results/3_6_place_repair_timing.odb $(TOP)/results/3_6_place_r
 	    $(OPENROAD) flow/lib/picture.tcl || exit 1; \
 	  $(PYTHON_EXE) flow/lib/picture.py $(BUILD)/$$block/placed.boxes runs/$${block}_placed.png || exit 1; \
 	done
+
+# layout pictures of the routed levels, from their GDS
+.PHONY: routed-pictures
+routed-pictures: $(TILE)/results/6_final.gds $(TOP)/results/6_final.gds
+	$(PYTHON_EXE) flow/lib/gds_picture.py $(TILE)/results/6_final.gds runs/qr_tile_routed.png 1200
+	$(PYTHON_EXE) flow/lib/gds_picture.py $(TOP)/results/6_final.gds runs/turriff_qr_routed.png 1600
 
 # withdrawn SRAM shape
 check-memories:

@@ -607,10 +607,16 @@ have put them on a macro tree of their own, clocked well before the registers
 that read them.
 
 The top's tree builder takes the tiles' insertion delay from their timing
-views and estimates clock wires as M5. After the tree, buffers are put ahead
-of each tile's clock pin and at the root of ``axi_aclk`` until the mean
-arrival of each group at SS is within 15 ps of the mean arrival at the top's
-``clk`` registers. A tile's registers count as its pin's arrival plus the mean
-of the shortest and longest clock paths of its slow view. ``axi_aclk`` is
-balanced to ``clk`` because every AXI register that reads or writes the core
-crosses between the two.
+views and estimates clock wires as M5, and the top's clock nets are routed on
+M5 to M7. After the tree, buffers are put ahead of each tile's clock pin until
+the tile's registers are clocked, at FF, within 15 ps of the mean arrival at
+the top's registers that send to the tile or take from it. A tile's registers
+count as its pin's arrival plus the mean arrival at the tile's own registers,
+which the tile's views record beside each Liberty file
+(``qr_tile_<corner>.insertion``); the view's own clock tree paths run to the
+SRAMs as well, whose buffers are the latest. Buffers at the root of
+``axi_aclk`` bring its mean arrival at FF within 15 ps of the mean arrival at
+the top's ``clk`` registers, because every AXI register that reads or writes
+the core crosses between the two. Hold binds at FF, where the buffer chains
+lose more of their delay than the wire-heavy core tree, and setup at SS takes
+what is left.

@@ -5,7 +5,7 @@ import time
 
 import numpy as np
 
-from model import check, cycles, qr
+from model import arith, check, cycles, qr, vector
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -107,6 +107,80 @@ def overflow_panel_32():
     return a.view(np.uint32)
 
 
+def step0_rows_panel_32():
+    """Rows 2 and 4 keep the values that the update of step 0 writes there.
+
+    Column 0 is nonzero in rows 0 and 1, with small values in rows 2 and 4 that
+    change neither sigma nor any dot. Columns 1 to 4 are zero, so steps 1 to 4
+    leave rows 2 and 4 as they are. Returns the matrix, v(2), v(4) and the c_k
+    of step 0, which build_special checks against the trace."""
+    rng = np.random.default_rng(3204)
+    a = np.zeros((32, 32), dtype=np.float32)
+    a[0:2, 0] = rng.uniform(0.5, 2.0, 2) * rng.choice([-1.0, 1.0], 2)
+    a[0:2, 5:] = rng.standard_normal((2, 27))
+    a[5:, 5:] = rng.standard_normal((27, 27))
+    bits = a.view(np.uint32)
+
+    first = qr.panel_job(bits, 32, trace=True).trace[0]
+    scale = arith.to_float(first.scale)
+    c = vector.from32(first.c)
+
+    def v_of(value):
+        return int(vector.to32(vector.mul(np.float32(value), scale)[0])[0])
+
+    # v(2) with an odd significand
+    v2 = 0
+    while v2 & 1 == 0:
+        a[2, 0] = np.float32(rng.uniform(1.0, 2.0) * 2.0 ** -20 / scale)
+        v2 = v_of(a[2, 0])
+
+    # v(4) = 1.5 x 2^-20, which has 22 trailing zeros in its significand
+    v4_target = fp32_bits(1.5 * 2.0 ** -20)
+    start = fp32_bits(1.5 * 2.0 ** -20 / scale)
+    for step in (0, 1, -1, 2, -2):
+        a.view(np.uint32)[4, 0] = start + step
+        if v_of(a[4, 0]) == v4_target:
+            break
+    v2_value = float(vector.from32(v2))
+    v4_value = float(vector.from32(v_of(a[4, 0])))
+
+    # row 2: the rounded product, so that the update leaves its exact error
+    a[2, 5:] = vector.mul(c[5:], v2_value)[0]
+
+    # Row 4 gets a value far below the last bit of c_k v(4). On a midpoint it
+    # takes the sign that rounds away from the even neighbour.
+    for k in range(5, 32):
+        product = c[k] * v4_value
+        even = vector.mul(-c[k], v4_value)[0]
+        small = np.ldexp(1.0, int(np.frexp(product)[1]) - 60)
+        a[4, k] = small
+        if vector.fma(-c[k], v4_value, small)[0] == even:
+            a[4, k] = -small
+    return a.view(np.uint32), v2, v_of(a[4, 0]), first.c
+
+
+def infinity_panel_32():
+    """An infinite input below the diagonal of column 6.
+
+    dot_6 and w_6 of step 0 are infinite, so c_6 is an infinite product whose
+    sign decides R(0, 6)."""
+    rng = np.random.default_rng(3205)
+    a = normal(rng, 32, 32)
+    a[9, 6] = 0x7F800000
+    return a
+
+
+def wide_column_panel_32():
+    """Column 31 is column 0 scaled by 2^126.
+
+    R(0, 31) is then 2^126 beta, above the FP32 range, and so is w_31 of step
+    0, which is rounded to FP32 before c_31 is formed."""
+    rng = np.random.default_rng(3206)
+    a = rng.standard_normal((32, 32)).astype(np.float32)
+    a[:, 31] = a[:, 0] * np.float32(2.0 ** 126)
+    return a.view(np.uint32)
+
+
 def special_block():
     """Block for special_panel_64 with signed zeros and small values.
 
@@ -133,6 +207,37 @@ def special_panels():
 def near(bits, value, ulps):
     got = float(np.array(bits, dtype=np.uint32).view(np.float32))
     return abs(got - value) <= ulps * abs(value) * 2.0 ** -23
+
+
+def bits_of_panel(result):
+    return qr.bits_of(result.state.panel)
+
+
+def confirm_step0_rows(matrix, panel, v2, v4, c):
+    """Rows 2 and 4 of step0_rows_panel_32 as the update of step 0 leaves them."""
+    trace = panel.trace[0]
+    r = bits_of_panel(panel)
+    a = vector.from32(matrix)
+    v2_value = float(vector.from32(v2))
+    v4_value = float(vector.from32(v4))
+    c_value = vector.from32(c)
+    odd = [k for k in range(5, 32) if c[k] & 1]
+    midpoint = [k for k in range(5, 32)
+                if vector.fma(-c_value[k], v4_value, a[4, k])[0] != vector.mul(-c_value[k], v4_value)[0]]
+    expectations = [
+        ("step 0 has the c_k and v of the construction",
+         np.array_equal(trace.c, c) and r[2, 0] == v2 and r[4, 0] == v4 and v2 & 1 == 1),
+        ("row 2 holds the exact error of c_k v(2)",
+         all(float(vector.from32(r[2, k])) == a[2, k] - c_value[k] * v2_value != 0.0 for k in range(5, 32))),
+        ("row 2 has products of odd significands (%d)" % len(odd), len(odd) > 0),
+        ("row 4 has products on a midpoint (%d)" % len(midpoint), len(midpoint) > 0),
+    ]
+    print("panel at 32 with rows 2 and 4 from step 0:")
+    misses = 0
+    for text, holds in expectations:
+        print("  %-60s %s" % (text, "yes" if holds else "NO"))
+        misses += not holds
+    return misses
 
 
 def confirm_special_columns(trace):
@@ -245,6 +350,28 @@ def build_special():
     if not panel.flags & qr.FLAG_OVERFLOW or panel.trace[0].beta & 0x7FFFFFFF != 0x7F800000:
         print("  overflow panel flags %02x, beta %08x, expected OVERFLOW and an infinite beta"
               % (panel.flags, panel.trace[0].beta))
+        misses += 1
+    entries.append(panel_entry(panel, matrix, 32))
+
+    matrix, v2, v4, c = step0_rows_panel_32()
+    panel = qr.panel_job(matrix, 32, trace=True)
+    misses += confirm_step0_rows(matrix, panel, v2, v4, c)
+    entries.append(panel_entry(panel, matrix, 32))
+
+    matrix = infinity_panel_32()
+    panel = qr.panel_job(matrix, 32)
+    r06 = int(bits_of_panel(panel)[0, 6])
+    if r06 & 0x7FFFFFFF != 0x7F800000:
+        print("  infinity panel R(0, 6) %08x, expected an infinity" % r06)
+        misses += 1
+    entries.append(panel_entry(panel, matrix, 32))
+
+    matrix = wide_column_panel_32()
+    panel = qr.panel_job(matrix, 32)
+    r031 = int(bits_of_panel(panel)[0, 31])
+    if not panel.flags & qr.FLAG_OVERFLOW or r031 & 0x7FFFFFFF != 0x7F800000:
+        print("  wide column panel flags %02x, R(0, 31) %08x, expected OVERFLOW and an infinity"
+              % (panel.flags, r031))
         misses += 1
     entries.append(panel_entry(panel, matrix, 32))
     return entries, misses

@@ -76,6 +76,8 @@ class ColumnTrace:
     zero_column: bool
     beta: int
     tau: int
+    scale: int
+    c: np.ndarray
 
 
 @dataclass
@@ -175,15 +177,15 @@ def panel_job(matrix, rows, trace=False):
         beta = float(vector.from32(beta32))
         tau = float(vector.from32(tau32))
         scale = arith.to_float(scale_wide)
-        if trace:
-            result.trace.append(ColumnTrace(
-                alpha=int(bits_of(alpha)), below=bits_of(a[j + 1:, j]), zero_column=zero_column,
-                beta=beta32, tau=tau32))
 
         # reflector products
         column = np.arange(PANEL_COLUMNS)
         w = flags.fp32(flags.fma(scale, dot, pivot, column != j))
         c = flags.fp32(flags.mul(tau, w, column > j))
+        if trace:
+            result.trace.append(ColumnTrace(
+                alpha=int(bits_of(alpha)), below=bits_of(a[j + 1:, j]), zero_column=zero_column,
+                beta=beta32, tau=tau32, scale=scale_wide, c=bits_of(c)))
 
         # v and the later columns
         v = flags.fp32(flags.mul(a[j + 1:, j], scale))

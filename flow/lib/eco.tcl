@@ -4,6 +4,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # parasitics of the routed wires, read once for each corner
+# Extraction rewrites the wires of the database in memory (in a trial on the
+# platform's small example, every net lost its patches), so this session
+# writes no database. It writes the swaps, and eco_apply.tcl makes them on
+# the routed database as it was read.
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -61,6 +65,7 @@ proc vt_counts {block} {
 # The specification allows 28% SLVT; the ECO stops at 25%.
 set slvt_limit 25.0
 set swapped 0
+set swaps {}
 for {set round 1} {$setup < 0 && $round <= 12} {incr round} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
@@ -82,6 +87,7 @@ for {set round 1} {$setup < 0 && $round <= 12} {incr round} {
       incr slvt
     }
     $db_inst swapMaster $next
+    dict set ::swaps [$db_inst getName] [$next getName]
     incr count
   }
   incr swapped $count
@@ -92,5 +98,9 @@ for {set round 1} {$setup < 0 && $round <= 12} {incr round} {
 lassign [vt_counts $block] all slvt
 utl::info FLW 9051 "$swapped cells swapped in place, SLVT share [format %.1f [expr {100.0 * $slvt / $all}]]%"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+set handle [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+dict for {name master} $swaps {
+  puts $handle "$name\t$master"
+}
+close $handle
+utl::info FLW 9056 "[dict size $swaps] swaps written"
