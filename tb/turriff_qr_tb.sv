@@ -1362,7 +1362,9 @@ module turriff_qr_tb;
       pulse_core_reset(CORE_RESET_CYCLES);
       pulse_axi_reset(AXI_RESET_CYCLES);
       begin
-        repeat (2) @(posedge clk);
+        // a beat already in the results-out register can still be taken up to the edge at which
+        // the core reset acts, so the monitors start on the first edge that must be quiet
+        repeat (RESET_LATENCY + 1) @(posedge clk);
         monitors_on = 1;
       end
     join
