@@ -112,8 +112,11 @@ def step0_rows_panel_32():
 
     Column 0 is nonzero in rows 0 and 1, with small values in rows 2 and 4 that
     change neither sigma nor any dot. Columns 1 to 4 are zero, so steps 1 to 4
-    leave rows 2 and 4 as they are. Returns the matrix, v(2), v(4) and the c_k
-    of step 0, which build_special checks against the trace."""
+    leave rows 2 and 4 as they are. Row 2 of column k holds c_k v(2) rounded,
+    so the update leaves the exact error of that product, down to its last bit.
+    Row 4 puts c_k v(4) on a rounding midpoint for many k, next to a value far
+    below its last bit that decides the rounding. Returns the matrix, v(2),
+    v(4) and the c_k of step 0."""
     rng = np.random.default_rng(3204)
     a = np.zeros((32, 32), dtype=np.float32)
     a[0:2, 0] = rng.uniform(0.5, 2.0, 2) * rng.choice([-1.0, 1.0], 2)
@@ -151,10 +154,10 @@ def step0_rows_panel_32():
     # takes the sign that rounds away from the even neighbour.
     for k in range(5, 32):
         product = c[k] * v4_value
-        even = vector.mul(-c[k], v4_value)[0]
+        product_alone = vector.mul(-c[k], v4_value)[0]
         small = np.ldexp(1.0, int(np.frexp(product)[1]) - 60)
         a[4, k] = small
-        if vector.fma(-c[k], v4_value, small)[0] == even:
+        if vector.fma(-c[k], v4_value, small)[0] == product_alone:
             a[4, k] = -small
     return a.view(np.uint32), v2, v_of(a[4, 0]), first.c
 
@@ -226,7 +229,8 @@ def confirm_step0_rows(matrix, panel, v2, v4, c):
                 if vector.fma(-c_value[k], v4_value, a[4, k])[0] != vector.mul(-c_value[k], v4_value)[0]]
     expectations = [
         ("step 0 has the c_k and v of the construction",
-         np.array_equal(trace.c, c) and r[2, 0] == v2 and r[4, 0] == v4 and v2 & 1 == 1),
+         np.array_equal(trace.c, c) and r[2, 0] == v2 and r[4, 0] == v4 and v2 & 1 == 1
+         and v4 == fp32_bits(1.5 * 2.0 ** -20)),
         ("row 2 holds the exact error of c_k v(2)",
          all(float(vector.from32(r[2, k])) == a[2, k] - c_value[k] * v2_value != 0.0 for k in range(5, 32))),
         ("row 2 has products of odd significands (%d)" % len(odd), len(odd) > 0),
@@ -360,18 +364,18 @@ def build_special():
 
     matrix = infinity_panel_32()
     panel = qr.panel_job(matrix, 32)
-    r06 = int(bits_of_panel(panel)[0, 6])
-    if r06 & 0x7FFFFFFF != 0x7F800000:
-        print("  infinity panel R(0, 6) %08x, expected an infinity" % r06)
+    corner = int(bits_of_panel(panel)[0, 6])
+    if corner & 0x7FFFFFFF != 0x7F800000:
+        print("  infinity panel R(0, 6) %08x, expected an infinity" % corner)
         misses += 1
     entries.append(panel_entry(panel, matrix, 32))
 
     matrix = wide_column_panel_32()
     panel = qr.panel_job(matrix, 32)
-    r031 = int(bits_of_panel(panel)[0, 31])
-    if not panel.flags & qr.FLAG_OVERFLOW or r031 & 0x7FFFFFFF != 0x7F800000:
+    corner = int(bits_of_panel(panel)[0, 31])
+    if not panel.flags & qr.FLAG_OVERFLOW or corner & 0x7FFFFFFF != 0x7F800000:
         print("  wide column panel flags %02x, R(0, 31) %08x, expected OVERFLOW and an infinity"
-              % (panel.flags, r031))
+              % (panel.flags, corner))
         misses += 1
     entries.append(panel_entry(panel, matrix, 32))
     return entries, misses

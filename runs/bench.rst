@@ -97,3 +97,60 @@ tile at ``dut.u_tile0``, was run with coverage at commit f1725b2 (the RTL of
 
 The first uncovered lines listed are in ``fp_add`` (lines 140 to 145). The
 whole list of 22 lines was not read. CI now runs coverage on both levels.
+
+Mutants of the tile
+-------------------
+
+The tile's own configuration draws its mutants from ``qr_tile`` and the units
+below it, and every tile of the bench carries the mutant. Its first run caught
+23 of 30 (76.7%, the bar is 85%), with 4 proved equivalent. Six of the seven
+survivors were in the lanes' arithmetic, at rounding midpoints, infinities and
+the top of the range, which no case reached, and one was in the read-out of T.
+Three panels were added to the special case (see the case list in
+``tests/cases``), and the next run passed::
+
+  signoff run signoff/qr_tile.toml --only mutants -j 3
+  PASS  mutants      2 of 2 items passed, 612 s
+  90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
+  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+=========  ===========================================================  ==========================================
+survivor   change                                                       reading
+=========  ===========================================================  ==========================================
+0          ``above`` of ``u_to32`` in lane 0 never set                  Caught by the panel whose column 31 is
+                                                                        column 0 scaled by 2^126. w_31 of step 0
+                                                                        lies above the FP32 range and comes out
+                                                                        of lane 0 as a NaN pattern, so R(0, 31)
+                                                                        is NaN instead of an infinity.
+5          bit 0 of the last carry-save level of the lane 0 multiplier  Caught by row 2 of the panel whose rows 2
+           stuck at 0                                                   and 4 keep the update of step 0. The
+                                                                        product of two odd significands loses its
+                                                                        last bit, which the exact error left in
+                                                                        R(2, k) shows.
+12         ``at_top`` of lane 0 never set                               Not reachable, see below.
+14         sign of an infinite result in lane 1 inverted                Caught by the panel with an infinite
+                                                                        input. c_6 is formed in lane 1 from an
+                                                                        infinite w_6, so R(0, 6) changes sign.
+18         T words below the diagonal read at results-out               Not reachable, see below.
+27         sticky bit of an addend below the window of lane 0 lost      Caught by row 4 of the same panel. Where
+                                                                        c_k v(4) lies on a midpoint, the small
+                                                                        addend decides the rounding, and without
+                                                                        its sticky bit the result rounds to even.
+28         lane 1 overflows from 2^510 instead of 2^512                 Not reachable, see below.
+=========  ===========================================================  ==========================================
+
+Survivors 12 and 28 act only on results of 2^510 and above. The finite
+operands of a lane are FP32 values, tau (at most 2), scale (about 2^126 at
+most, because s is at least 2^-252 for a column that is not zero) and sums of at
+most 512 products, so no lane result reaches 2^400 for any input to the top.
+Survivor 12 would in any case change only OVERFLOW, because a carry from
+exponent 1022 already gives the infinity pattern.
+
+Survivor 18 lets the tile read the T macro for the words below the diagonal as
+well, whose data ``dout_keep`` then clears. T is sent only after the last pass
+of a panel job, when no other read of that macro can meet these reads, so
+results-out is the same for every input.
+
+The bench of both configurations passed with the new panels (15 of 15 items
+for the tile, 16 of 16 for the top, with the same cycle figures). The runs were
+made on the RTL and cases of b4d974c. The top's mutants were not run again.
