@@ -9,19 +9,21 @@ into ``build/qr_tile/final`` and ``build/turriff_qr/final``.
 Views
 -----
 
-========================  ==================================================
-file                      content
-========================  ==================================================
-``NAME.gds``              layout, with the tiles' layout merged at the top
-``NAME.lef``              abstract, pins and obstructions
-``NAME_slow.lib``         timing view at SS, 0.63 V, 100 C
-``NAME_typical.lib``      timing view at TT
-``NAME_fast.lib``         timing view at FF
-``NAME.v``                netlist after routing
-``NAME.spef``             parasitics of the routed block
-``NAME.sdc``              constraints of the ``func`` mode
-``turriff_qr_pin_order``  the south-edge pin order (``flow/turriff_qr/pin_order.txt``)
-========================  ==================================================
+==========================  ==================================================
+file                        content
+==========================  ==================================================
+``NAME.gds``                layout, with the tiles' layout merged at the top
+``NAME.lef``                abstract, pins and obstructions
+``NAME_slow.lib``           timing view at SS, 0.63 V, 100 C
+``NAME_typical.lib``        timing view at TT
+``NAME_fast.lib``           timing view at FF
+``NAME_CORNER.insertion``   mean clock arrival at the block's registers, by
+                            clock and corner, for balancing the clock above
+``NAME.v``                  netlist after routing
+``NAME.spef``               parasitics of the routed block
+``NAME.sdc``                constraints of the ``func`` mode
+``turriff_qr_pin_order``    the south-edge pin order (``flow/turriff_qr/pin_order.txt``)
+==========================  ==================================================
 
 Each timing view is written in a session with its corner alone loaded, from
 the ``func`` constraints without a driving cell on the clocks. The SRAM has

@@ -66,10 +66,30 @@ proc vt_counts {block} {
 set slvt_limit 25.0
 set swapped 0
 set swaps {}
+
+# cells of the clock networks stay as built
+# A timing path's pins begin at the clock source, and faster buffers there
+# move the launch of every register behind them; on the top that cost 60 ps
+# of setup and 126 ps of hold elsewhere. Only the pins from the startpoint
+# on are taken, and no cell that drives a clock net.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] 1 }
+  }
+}
+utl::info FLW 9059 "[dict size $clock_cells] cells drive clock nets"
 for {set round 1} {$setup < 0 && $round <= 12} {incr round} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$path_end path] pins] {
+    set path [$path_end path]
+    set pins [$path pins]
+    set first [lsearch -exact $pins [[$path start_path] pin]]
+    set last [lsearch -exact $pins [$path_end pin]]
+    if {$first < 0 || $last < 0} { utl::error FLW 9049 "a path without its startpoint or endpoint" }
+    if {$first > $last} { lassign [list $last $first] first last }
+    foreach pin [lrange $pins $first $last] {
       set inst [$pin instance]
       if {$inst eq "NULL"} continue
       dict set cells [get_full_name $inst] $inst
@@ -79,7 +99,7 @@ for {set round 1} {$setup < 0 && $round <= 12} {incr round} {
   set count 0
   dict for {name inst} $cells {
     set db_inst [sta::sta_to_db_inst $inst]
-    if {$db_inst eq "NULL"} continue
+    if {$db_inst eq "NULL" || [dict exists $clock_cells [$db_inst getName]]} continue
     set next [faster_master [$db_inst getMaster]]
     if {$next eq "NULL"} continue
     if {[string match *_ASAP7_75t_SL [$next getName]]} {
