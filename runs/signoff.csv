@@ -6,10 +6,10 @@ qr_tile,core_area_um2,19564.9
 qr_tile,die_area_um2,20174.3
 qr_tile,excepted_endpoints,0
 qr_tile,exceptions,2
-qr_tile,hold_slack_ns,0.000764
+qr_tile,hold_slack_ns,0.006451
 qr_tile,period_ns,1.176
-qr_tile,power_mw,69.1047
-qr_tile,setup_slack_ns,0.008186
+qr_tile,power_mw,69.0733
+qr_tile,setup_slack_ns,0.004478
 qr_tile,synth_cells,27834
 qr_tile,timed_endpoints,11838
 qr_tile,wire_length_um,298956
