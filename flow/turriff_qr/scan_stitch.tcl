@@ -11,16 +11,21 @@ set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set gated 0
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out*} [$bterm getName]]} continue
-  set chain_end [$bterm getNet]
-  if {$chain_end eq "NULL"} { utl::error FLW 9070 "[$bterm getName] has no chain" }
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} { utl::error FLW 9070 "[$bterm getName] has no chain" }
   set index [regsub -all {[^0-9]} [$bterm getName] ""]
   set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
-  set output [odb::dbNet_create $block "scan_out_gated_$index"]
-  $bterm disconnect
-  $bterm connect $output
+
+  # The port keeps its net, whose name the netlist writes as the port's; an
+  # inner net of that name would be a second driver of the port.
+  set chain_end [odb::dbNet_create $block "scan_out_chain_$index"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_end
+  }
   [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect $enable
-  [$gate findITerm Y] connect $output
+  [$gate findITerm Y] connect $port_net
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $gate setLocation [$core xMin] [expr {max([$core yMin], [$box yMin])}]
   $gate setPlacementStatus PLACED

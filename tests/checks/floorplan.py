@@ -32,6 +32,8 @@ STORAGE = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+# hold repair put runs of more than eight buffers between flops of the top's chains
+MAX_PASS_THROUGH = 64
 # the top gates each scan output with scan_en
 SCAN_OUT_GATE = re.compile(r"^AND2x")
 
@@ -614,11 +616,11 @@ def next_stages(net, depth=0):
             stages.append(("flop", inst, inst.findITerm("QN") or inst.findITerm("Q")))
         elif master.isBlock() and pin.startswith("scan_in["):
             stages.append(("tile", inst, inst.findITerm(pin.replace("scan_in", "scan_out"))))
-        elif PASS_THROUGH.match(master.getName()) and pin == "A" and depth < 8:
+        elif PASS_THROUGH.match(master.getName()) and pin == "A" and depth < MAX_PASS_THROUGH:
             output = inst.findITerm("Y").getNet()
             if output is not None:
                 stages += next_stages(output, depth + 1)
-        elif (SCAN_OUT_GATE.match(master.getName()) and pin == "A" and depth < 8
+        elif (SCAN_OUT_GATE.match(master.getName()) and pin == "A" and depth < MAX_PASS_THROUGH
               and root_port(inst.findITerm("B").getNet()) == "scan_en"):
             output = inst.findITerm("Y").getNet()
             if output is not None:
