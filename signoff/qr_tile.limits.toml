@@ -27,3 +27,8 @@ ir_drop_pct = 0.5
 
 [power]
 macro_mw.fakeram_256x64 = 3.5
+
+# outline at the 53% starting utilization of the tile's band: 147.96 by 136.35 um
+[[goal]]
+figure = "die_area_um2"
+max = 20200

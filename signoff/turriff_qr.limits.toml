@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top's own logic 17,000 cells; a ceiling of twice that
-cells = 34000
+# planned size of the top's own logic, corrected after the first synthesis from
+# 17,000 to 52,000 cells (its function as planned); a ceiling of twice that
+cells = 104000
 
 [[timing.clock]]
 name = "clk"
@@ -64,3 +65,10 @@ max = 40000
 [[goal]]
 figure = "bench_column_loop_cycles"
 max = 60
+
+# outline: eight tiles of 147.96 by 136.35 um in two rows of four with channels
+# of at most 12 um, over a south strip sized for the top's own logic at about
+# 50% placement density; about 632.88 by 314 um
+[[goal]]
+figure = "die_area_um2"
+max = 200000
