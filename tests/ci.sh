@@ -15,18 +15,26 @@ step() {
     echo "$(cat "build/ci/status/$name"): $name"
 }
 
-flow_steps() {
+tile_flow_steps() {
     step flow_tile timeout 5400 make ci
     step check_floorplan_tile timeout 900 openroad -python -no_init -exit tests/checks/floorplan.py qr_tile build/qr_tile_ci/results/3_5_place_dp.odb flow/qr_tile/config.mk
     step early_tile timeout 1800 signoff run signoff/qr_tile.toml --early build/qr_tile_ci/results/3_5_place_dp.odb --out build/ci/early_tile
-    step flow_top_synth timeout 3600 make ci-top-synth
-    step early_top timeout 1800 signoff run signoff/turriff_qr.toml --early build/turriff_qr_ci/results/1_2_yosys.v --out build/ci/early_top
     step check_withdrawn timeout 900 tests/checks/withdrawn.sh build/qr_tile_ci/results
 }
 
-# the flow runs on eight threads beside the simulations
-flow_steps &
-flow=$!
+top_synth_steps() {
+    step flow_top_synth timeout 3600 make ci-top-synth
+    step early_top timeout 1800 signoff run signoff/turriff_qr.toml --early build/turriff_qr_ci/results/1_2_yosys.v --out build/ci/early_top
+}
+
+# The tile's flow (eight threads), the top's synthesis and the mutants (four
+# jobs) run beside the simulations, so the longest of them sets the time.
+tile_flow_steps &
+tile_flow=$!
+top_synth_steps &
+top_synth=$!
+step signoff_mutants_top timeout 5400 signoff run signoff/turriff_qr.toml --only mutants -j 4 --out build/ci/signoff_mutants_top &
+mutants=$!
 
 # reference model
 step model_arith timeout 900 python3 -m model.arith
@@ -41,12 +49,11 @@ step unit_top timeout 1800 tests/unit/top/run.sh tb_top
 step check_bad_inputs timeout 900 tests/checks/run_bad_inputs.sh
 step check_reset_x timeout 900 tests/checks/reset_x.sh
 
-# sign-off: lock, design, bench, coverage and mutants
+# sign-off: lock, design, bench and coverage
 step signoff_bench_top timeout 3600 signoff run signoff/turriff_qr.toml --only lock,design,bench,coverage --out build/ci/signoff_bench_top
 step signoff_bench_tile timeout 3600 signoff run signoff/qr_tile.toml --only lock,design,bench,coverage --out build/ci/signoff_bench_tile
-step signoff_mutants_top timeout 5400 signoff run signoff/turriff_qr.toml --only mutants -j 4 --out build/ci/signoff_mutants_top
 
-wait $flow
+wait $tile_flow $top_synth $mutants
 
 passed=$(grep -l pass build/ci/status/* | wc -l)
 failed=$(grep -l fail build/ci/status/* | wc -l)
