@@ -123,13 +123,30 @@ $(TILE)/final/handoff.stamp: $(TILE)/results/6_final.gds $(TILE)/hash/views
 	done
 	touch $@
 
+# hand-off views of the tile: the views that the top is built with, and the
+# constraints of each mode
+$(TILE)/hash/handoff: FORCE
+	$(call hash,$@,,flow/qr_tile/func.sdc flow/qr_tile/shift.sdc flow/lib/handoff.tcl)
+
+$(TILE)/handoff/stamp: $(TILE)/final/handoff.stamp $(TILE)/hash/handoff
+	rm -rf $(TILE)/handoff && mkdir -p $(TILE)/handoff
+	for mode in func shift; do \
+	  $(call orfs,qr_tile) run RUN_SCRIPT=$(CURDIR)/flow/lib/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_$$mode \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/flow/qr_tile/$$mode.sdc VIEW_DIR=$(TILE)/handoff \
+	    VIEW_SPEF=$(TILE)/results/6_final.spef PLACED_ODB=$(TILE)/results/6_final.odb || exit 1; \
+	done
+	cp $(TILE)/final/qr_tile.gds $(TILE)/final/qr_tile.lef $(TILE)/final/qr_tile.v $(TILE)/final/qr_tile.spef $(TILE)/handoff/
+	cp $(TILE)/final/qr_tile_slow.lib $(TILE)/final/qr_tile_typical.lib $(TILE)/final/qr_tile_fast.lib $(TILE)/handoff/
+	cp $(TILE)/final/qr_tile_slow.insertion $(TILE)/final/qr_tile_typical.insertion $(TILE)/final/qr_tile_fast.insertion $(TILE)/handoff/
+	touch $@
+
 .PHONY: qr_tile-cts qr_tile-grt qr_tile-route qr_tile-final qr_tile-gds qr_tile-handoff
 qr_tile-cts: $(TILE)/results/4_cts.odb
 qr_tile-grt: $(TILE)/results/5_1_grt.odb
 qr_tile-route: $(TILE)/results/5_route.odb
 qr_tile-final: $(TILE)/results/6_final.odb
 qr_tile-gds: $(TILE)/results/6_final.gds
-qr_tile-handoff: $(TILE)/final/handoff.stamp
+qr_tile-handoff: $(TILE)/handoff/stamp
 
 .PHONY: qr_tile-synth qr_tile-floorplan qr_tile-place qr_tile-views
 qr_tile-synth: $(TILE)/results/1_synth.odb
@@ -186,23 +203,36 @@ $(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb
 $(TOP)/results/6_final.gds: $(TOP)/results/6_final.odb
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-gds
 
-$(TOP)/hash/views: FORCE
-	$(call hash,$@,,flow/turriff_qr/func.sdc flow/lib/abstract.tcl flow/turriff_qr/pin_order.txt)
+# hand-off views of the top
+$(TOP)/hash/handoff: FORCE
+	$(call hash,$@,,flow/turriff_qr/func.sdc flow/turriff_qr/shift.sdc flow/lib/abstract.tcl flow/lib/handoff.tcl)
 
-$(TOP)/final/turriff_qr.lef: $(TOP)/results/6_final.gds $(TOP)/hash/views
+$(TOP)/handoff/stamp: $(TOP)/results/6_final.gds $(TOP)/hash/handoff flow/turriff_qr/south_pins.txt
+	rm -rf $(TOP)/handoff && mkdir -p $(TOP)/handoff
 	for corner in slow fast typical; do \
 	  $(call orfs,turriff_qr) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP)/final VIEW_SPEF=$(TOP)/results/6_final.spef \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP)/handoff VIEW_SPEF=$(TOP)/results/6_final.spef \
 	    PLACED_ODB=$(TOP)/results/6_final.odb || exit 1; \
 	done
-	cp $(TOP)/results/6_final.gds $(TOP)/final/turriff_qr.gds
-	cp $(TOP)/results/6_final.v $(TOP)/final/turriff_qr.v
-	cp $(TOP)/results/6_final.spef $(TOP)/final/turriff_qr.spef
-	cp flow/turriff_qr/func.sdc $(TOP)/final/turriff_qr.sdc
-	cp flow/turriff_qr/pin_order.txt $(TOP)/final/turriff_qr_pin_order.txt
+	for mode in func shift; do \
+	  $(call orfs,turriff_qr) run RUN_SCRIPT=$(CURDIR)/flow/lib/handoff.tcl RUN_LOG_NAME_STEM=6_handoff_$$mode \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/flow/turriff_qr/$$mode.sdc VIEW_DIR=$(TOP)/handoff \
+	    VIEW_SPEF=$(TOP)/results/6_final.spef PLACED_ODB=$(TOP)/results/6_final.odb || exit 1; \
+	done
+	cp $(TOP)/results/6_final.gds $(TOP)/handoff/turriff_qr.gds
+	cp $(TOP)/results/6_final.v $(TOP)/handoff/turriff_qr.v
+	cp $(TOP)/results/6_final.spef $(TOP)/handoff/turriff_qr.spef
+	cp flow/turriff_qr/south_pins.txt $(TOP)/handoff/turriff_qr_south_pins.txt
+	touch $@
 
-.PHONY: turriff_qr-synth turriff_qr-floorplan turriff_qr-place turriff_qr-cts turriff_qr-grt turriff_qr-route turriff_qr-final turriff_qr-gds turriff_qr-handoff
-turriff_qr-handoff: $(TOP)/final/turriff_qr.lef
+# The south-edge pin order is committed. Pins are fixed from the floorplan on,
+# so the placed top gives the order of the routed one.
+flow/turriff_qr/south_pins.txt: $(TOP)/results/3_6_place_repair_timing.odb flow/turriff_qr/south_pins.py
+	openroad -python -no_init -exit flow/turriff_qr/south_pins.py $< $@
+
+.PHONY: turriff_qr-synth turriff_qr-floorplan turriff_qr-place turriff_qr-cts turriff_qr-grt turriff_qr-route turriff_qr-final turriff_qr-gds turriff_qr-handoff turriff_qr-south-pins
+turriff_qr-handoff: $(TOP)/handoff/stamp
+turriff_qr-south-pins: flow/turriff_qr/south_pins.txt
 turriff_qr-synth: $(TOP)/results/1_synth.odb
 turriff_qr-floorplan: $(TOP)/results/2_floorplan.odb
 turriff_qr-place: $(TOP)/results/3_6_place_repair_timing.odb
@@ -211,6 +241,28 @@ turriff_qr-grt: $(TOP)/results/5_1_grt.odb
 turriff_qr-route: $(TOP)/results/5_route.odb
 turriff_qr-final: $(TOP)/results/6_final.odb
 turriff_qr-gds: $(TOP)/results/6_final.gds
+
+# both levels' hand-off folders
+.PHONY: handoff check-handoff qr_tile-model-ports turriff_qr-model-ports
+handoff: qr_tile-handoff turriff_qr-handoff
+
+# Each Liberty view is timed on its ports in a session of its own corner, and
+# the hand-off folders are searched for the withdrawn SRAM shape.
+qr_tile-model-ports: $(TILE)/handoff/stamp
+	for corner in slow typical fast; do \
+	  $(call orfs,qr_tile) run RUN_SCRIPT=$(CURDIR)/tests/checks/model_ports.tcl RUN_LOG_NAME_STEM=6_model_ports_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE)/handoff || exit 1; \
+	done
+
+turriff_qr-model-ports: $(TOP)/handoff/stamp
+	for corner in slow typical fast; do \
+	  $(call orfs,turriff_qr) run RUN_SCRIPT=$(CURDIR)/tests/checks/model_ports.tcl RUN_LOG_NAME_STEM=6_model_ports_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TOP)/handoff || exit 1; \
+	done
+
+check-handoff: handoff qr_tile-model-ports turriff_qr-model-ports
+	tests/checks/withdrawn.sh $(TILE)/handoff
+	tests/checks/withdrawn.sh $(TOP)/handoff
 
 # whole sign-off: both levels to GDS, the tile's hand-off views, then the
 # sign-off command and the project's own checks

@@ -734,4 +734,63 @@ if own is not None:
     else:
         report("scan_domains", False, "-", "no stitched chain to judge")
 
+
+# committed south-edge pin order
+
+
+def compare_south_pins(block, config_path):
+    path = os.path.join(os.path.dirname(config_path), "south_pins.txt")
+    dbu = block.getDbUnitsPerMicron()
+    bottom = block.getDieArea().yMin()
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        report("south_pins", False, "-", f"cannot read {path}: {error}")
+        return
+    if not lines or "south_pins.py" not in lines[0]:
+        report("south_pins", False, "-", f"{path} does not name its generator on its first line")
+        return
+    listed = []
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#") or line == "order pin layer x y":
+            continue
+        fields = line.split()
+        try:
+            order, name, layer, x, y = fields
+            listed.append((int(order), name, layer, round(float(x) * dbu), round(float(y) * dbu)))
+        except ValueError:
+            report("south_pins", False, "-", f"{path} line {number} cannot be read: {line}")
+            return
+    found = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if not boxes or min(box.yMin() for box in boxes) > bottom:
+            continue
+        layer = "/".join(sorted({box.getTechLayer().getName() for box in boxes}))
+        x = (min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2
+        y = (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2
+        found.append((x, y, bterm.getName(), layer))
+    found.sort()
+    problems = []
+    if [entry[0] for entry in listed] != list(range(len(listed))):
+        problems.append(f"{path} is not numbered from 0 in order")
+    if len(found) != len(listed):
+        problems.append(f"{len(found)} pins on the south edge, {len(listed)} in {os.path.basename(path)}")
+    for place, ((x, y, name, layer), (_, wanted, wanted_layer, wanted_x, wanted_y)) in enumerate(zip(found, listed)):
+        if name != wanted:
+            problems.append(f"place {place} from the west holds {name}, the file {wanted}")
+        elif layer != wanted_layer or abs(round(x) - wanted_x) > 1 or abs(round(y) - wanted_y) > 1:
+            problems.append(f"{name} on {layer} at ({x / dbu:.3f}, {y / dbu:.3f}), the file gives "
+                            f"{wanted_layer} at ({wanted_x / dbu:.3f}, {wanted_y / dbu:.3f})")
+    report("south_pins", not problems, f"{len(found)}/{len(listed)}",
+           "; ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else "")
+           if problems else f"name, layer and place of every south pin as in {os.path.basename(path)}")
+
+
+if block_name == "turriff_qr":
+    compare_south_pins(block, config_path)
+
 finish()
