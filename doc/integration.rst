@@ -2,53 +2,249 @@ Integration notes
 =================
 
 Turriff-QR is handed to the accelerator top as one hardened block,
-``turriff_qr``, which holds eight hardened ``qr_tile`` blocks. The views of
-both levels are built by ``make qr_tile-handoff`` and ``make turriff_qr-handoff``
-into ``build/qr_tile/final`` and ``build/turriff_qr/final``.
+``turriff_qr``, which contains eight placed copies of the hardened tile
+``qr_tile``. The accelerator top sees only ``turriff_qr``. The tile's views are
+handed over as well, because the top is built and signed off on them.
+
+Figures marked *18 um strip* come from the top database of run
+``turriff_qr_route_1``, whose strip is 18 um high. The top is being built again
+with a strip of about 26 um and a clock trunk with one tap per tile column, so
+these figures will be replaced by that run's.
+
+Outline and pins
+----------------
+
+The block is 632.88 by 305.64 um (*18 um strip*; about 632.88 by 314 um with the
+26 um strip). Its long south edge abuts the scratchpad. Signals use M1 to M7,
+and the supply is a mesh on M8 and M9.
+
+==============  =======  =====================================================
+edge            layer    pins
+==============  =======  =====================================================
+south           M5       ``mat_in_data[511:0]``, ``res_out_data[511:0]``,
+                         ``mat_in_valid``, ``mat_in_ready``, ``res_out_valid``,
+                         ``res_out_ready``
+west            M4       ``clk``, ``axi_aclk``, ``rst_n``, ``axi_aresetn``,
+                         AXI4-Lite (``s_axi_*``), ``irq``, ``scan_en``,
+                         ``scan_in[18:0]``, ``scan_out[18:0]``
+north, east              none
+==============  =======  =====================================================
+
+On the south edge the data pins follow the scratchpad's order: 32-bit words of
+``mat_in_data`` and ``res_out_data`` alternate from the west end, word 0 first.
+Each tile column takes the 256 pins of its eight words, spread over the
+column's width. The valid and ready pins stand in the middle channel, between
+words 15 and 16. The order, with each pin's layer and centre, is written from
+the placed top by ``make turriff_qr-south-pins`` into
+``flow/turriff_qr/south_pins.txt`` and handed over with the views. The
+project's floorplan check compares every south pin of the database with that
+file.
+
+Clocks
+------
+
+``clk`` runs at 850 MHz (1.176 ns) from the accelerator PLL. ``axi_aclk`` runs
+at 425 MHz and is ``clk`` divided by two outside the block. The two are
+synchronous, and the rising edges of ``axi_aclk`` must reach its pin within
+100 ps, either way, of every other rising edge of ``clk`` at its pin. Every path
+between the two clocks is closed over that window at SS and FF.
+
+Port budgets count from the mean clock arrival at the block's own registers,
+so the accelerator top must clock the scratchpad and the control fabric later
+than the block's clock pins by the insertion delay below. The delays of the
+sign-off run include the ``BUFx4_ASAP7_75t_R`` that the constraints put on
+each clock pin. The views record the same means without that driver, beside
+each Liberty file (``NAME_CORNER.insertion``).
+
+===============  ======  ==========================  ==========================
+clock            corner  sign-off ``signoff_top_2``  views, run ``handoff_1``
+===============  ======  ==========================  ==========================
+``clk``          SS      845.8 ps                    816.3 ps
+``clk``          TT      652.6 ps                    635.9 ps
+``clk``          FF      539.6 ps                    528.8 ps
+``axi_aclk``     SS      1,127.0 ps                  1,113.0 ps
+``axi_aclk``     TT      784.3 ps                    776.0 ps
+``axi_aclk``     FF      588.9 ps                    583.2 ps
+===============  ======  ==========================  ==========================
+
+All six figures are from the *18 um strip*. In that database the port registers
+of one interface are 98.9 ps apart at SS (``signoff_top_2``). The trunk of the
+new top aims at 500 ps of latency at SS and at most 50 ps among the port
+registers of each interface.
+
+The tile's mean arrival at its registers is 284.3 ps at SS, 208.6 ps at TT and
+165.7 ps at FF in its sign-off run (``signoff_tile_5``, database of run
+``qr_tile_route_3``), and 245.3, 187.9 and 153.4 ps in its views.
+
+Port budgets
+------------
+
+The minimum delay of every input and output is 0 ps. In ``shift`` every port
+has 3.0 ns of either clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - ports in ``func``
+     - clock
+     - input delay
+     - output delay
+   * - ``mat_in_data``, ``mat_in_valid``, ``res_out_ready``, ``rst_n``,
+       ``scan_en``, ``scan_in[17:0]`` in; ``res_out_data``, ``res_out_valid``,
+       ``mat_in_ready``, ``scan_out[17:0]`` out
+     - ``clk``
+     - 420 ps
+     - 470 ps
+   * - AXI4-Lite, ``axi_aresetn``, ``scan_in[18]`` in; AXI4-Lite, ``irq``,
+       ``scan_out[18]`` out
+     - ``axi_aclk``
+     - 1,290 ps
+     - 1,290 ps
+
+Resets
+------
+
+Both resets are synchronous and active low, registered at the pin and once
+more on the way to the logic. No port accepts a transfer while the logic
+behind it is in reset.
+
+================  ============  ==========================================
+reset             clock         minimum length
+================  ============  ==========================================
+``rst_n``         ``clk``       16 cycles of ``clk``
+``axi_aresetn``   ``axi_aclk``  4 cycles of ``axi_aclk``
+================  ============  ==========================================
+
+A core reset alone aborts the job and holds ``mat_in_ready`` and
+``res_out_valid`` low, while the AXI4-Lite port keeps working. An AXI reset
+alone drops the transaction in flight and lets a running job complete. The
+specification (Clocks and resets) gives the full behaviour.
+
+Scan
+----
+
+In ``shift`` both clocks run at 100 MHz from the tester and ``scan_en`` is 1.
+Every scan input and output passes an AND gate with ``scan_en`` beside its pin,
+so in ``func`` the scan outputs are held at 0. No chain mixes the two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - chains
+     - clock
+     - flops
+     - contents
+   * - 0 to 15
+     - ``clk``
+     - 1,270 each
+     - tile t holds chains 2t and 2t + 1 (``qr_tile_route_3``)
+   * - 16, 17
+     - ``clk``
+     - 2,505, 2,506
+     - the top's core registers (*18 um strip*)
+   * - 18
+     - ``axi_aclk``
+     - 120
+     - the top's AXI registers (*18 um strip*)
+
+Supply
+------
+
+The supply pins are the M9 straps of the mesh. The accelerator top feeds them
+under its bumps, 16 um bumps on a 40 um grid with the two rails alternating,
+and sign-off takes four feed points under each bump. The feed points are
+listed in the sign-off configuration of the top (bumps).
+
+The static drop is shared between the levels: at most 2.5% of the supply in
+the top and 0.5% in each tile. The workload's power is 563.2 mW for the whole
+block (``signoff_top_2``, *18 um strip*). Of this, 552.6 mW is the eight
+tiles, each counted with the 69.1 mW of the tile's own run
+(``signoff_tile_5``). The SRAM power rests on the typical-only SRAM model, so
+these figures are estimates. The drop is not met yet: 12.4% on VDD and 11.9%
+on VSS in the top (``signoff_top_2``, *18 um strip*), and 0.549% on VSS in the
+tile (``signoff_tile_5``).
 
 Views
 -----
 
-==========================  ==================================================
-file                        content
-==========================  ==================================================
-``NAME.gds``                layout, with the tiles' layout merged at the top
-``NAME.lef``                abstract, pins and obstructions
-``NAME_slow.lib``           timing view at SS, 0.63 V, 100 C
-``NAME_typical.lib``        timing view at TT
-``NAME_fast.lib``           timing view at FF
-``NAME_CORNER.insertion``   mean clock arrival at the block's registers, by
-                            clock and corner, for balancing the clock above
-``NAME.v``                  netlist after routing
-``NAME.spef``               parasitics of the routed block
-``NAME.sdc``                constraints of the ``func`` mode
-``turriff_qr_pin_order``    the south-edge pin order (``flow/turriff_qr/pin_order.txt``)
-==========================  ==================================================
+``make handoff`` gathers each level's views from its final database into
+``build/qr_tile/handoff`` and ``build/turriff_qr/handoff``.
 
-Each timing view is written in a session with its corner alone loaded, from
-the ``func`` constraints without a driving cell on the clocks. The SRAM has
-only a typical view, so every arc through an SRAM rests on that view.
+================================  ============================================
+file                              content and origin
+================================  ============================================
+``NAME.gds``                      layout, with the tiles' layout merged in the
+                                  top's
+``NAME.lef``                      abstract, from ``write_abstract_lef`` with
+                                  occupied layers bloated
+``NAME_slow.lib``,                timing views at SS (0.63 V, 100 C), TT and FF
+``NAME_typical.lib``,
+``NAME_fast.lib``
+``NAME_CORNER.insertion``         mean clock arrival at the registers, by clock
+``NAME.v``                        netlist after routing and the ECO
+``NAME.spef``                     parasitics of the routed block
+``NAME_func.sdc``,                constraints of each mode
+``NAME_shift.sdc``
+``turriff_qr_south_pins.txt``     south-edge pin order
+================================  ============================================
 
-Placement and pins
-------------------
+Each timing view is written by ``write_timing_model`` in a session with one
+corner loaded, on the extracted parasitics with the clocks propagated, from the
+``func`` constraints without a driving cell on the clocks. A driver there
+would add its delay to every arc of the view. The SRAM has only a typical
+view, so every tile arc through an SRAM is an estimate. The platform has one
+set of extraction rules, so one SPEF serves all three corners. It is not a
+typical extraction standing in for others. The mode constraints are written
+back by ``write_sdc`` from the timer after the committed constraints are read,
+so each port delay names its reference register (``-reference_pin``) and the
+file can be read without the sign-off helpers.
 
-The block is 632.88 by 305.64 um. Its long south edge abuts the scratchpad and
-carries both streams on M5, 32-bit words of ``mat_in_data`` and
-``res_out_data`` alternating from the west end, word 0 first. AXI4-Lite,
-clocks, resets and scan stand on the west edge on M4. The north and east
-edges carry no pins. The block's signals use M1 to M7. The supply is a mesh on
-M8 and M9, whose straps are the block's supply pins, and the accelerator top
-feeds them from its bumps.
+Checks on the views
+-------------------
 
-Clocks and modes
-----------------
+The withdrawn-shape check runs on both hand-off folders (``make
+check-handoff``). In run ``handoff_1`` it passed on each folder's netlist.
 
-``clk`` (850 MHz) and ``axi_aclk`` (425 MHz, divided from ``clk`` outside the
-block) reach the block's pins with their edges within 100 ps of each other.
-In ``shift`` both run at 100 MHz with ``scan_en`` at 1. The block's 19 chains
-enter at ``scan_in[18:0]`` and leave at ``scan_out[18:0]``. Chains 0 to 15 pass
-through the tiles, chains 16 and 17 hold the top's ``clk`` flops and chain 18
-its ``axi_aclk`` flops. Every scan port is gated by ``scan_en`` at its pin, so
-in ``func`` the scan outputs are held at 0.
+The sign-off command checks abstracts under ``lef`` only for drawn cells, and
+refuses ``--only lef`` for a block. The tile's abstract is judged at the top,
+as item ``lef/qr_tile`` of the ``macros`` check, against the layout that the
+top was built with. The top's own abstract has no level above it in this
+project, so no sign-off check covers it yet.
 
-Port timing and the resets are given in the interface document.
+``make check-handoff`` also times each view on its ports in a session of its
+corner (``tests/checks/model_ports.tcl``) and gives the worst slack at the
+inputs and outputs, counted from the mean arrival. The table compares the
+views of run ``handoff_1`` with the levels' sign-off runs, in ps.
+
+========  ======  ===================  =================  ==================  ================
+level     corner  input setup          input hold         output setup        output hold
+                  (sign-off / view)    (sign-off / view)  (sign-off / view)   (sign-off / view)
+========  ======  ===================  =================  ==================  ================
+tile      SS      11.9 / 49.0          75.3 / 121.7       188.1 / 157.3       88.7 / 99.3
+tile      TT      118.6 / 146.4        43.0 / 76.8        274.9 / 252.2       52.5 / 57.2
+tile      FF      180.7 / 202.8        23.4 / 49.9        325.5 / 307.9       31.2 / 33.9
+top       SS      12.3 / 134.1         -13.7 / 98.4       291.9 / 224.0       52.6 / 38.5
+top       TT      128.8 / 226.5        -27.0 / 60.9       402.4 / 348.8       22.6 / 8.6
+top       FF      175.5 / 259.3        -32.4 / 39.7       459.0 / 414.9       4.0 / -8.3
+========  ======  ===================  =================  ==================  ================
+
+The tile's sign-off figures are from ``signoff_tile_5`` and the top's from
+``signoff_top_2`` (*18 um strip*), on the same databases as the views. The
+views are pessimistic at the outputs for setup, but not at the inputs. The
+tile's views read 22 to 46 ps more slack at their inputs, and the top's 84 to
+122 ps more, so the top's view shows the input hold misses of its sign-off run
+as met. Until this is resolved, the views do not time the levels within the
+figures of their full runs, and input paths of the block must be judged from
+the block's own sign-off.
+
+Part of the gap lies in the view itself. The tile's final netlist, timed at SS
+in the view's own frame (clock pin as reference, clocks propagated), reads
+12.0 ps less input setup slack, 21.3 ps less input hold slack and 30.3 ps less
+output hold slack than the view, and 11 ps more output setup slack. That
+session was run once by hand and is not kept as a check. The rest comes from
+the reference: the sign-off counts from the arrival of one register near the
+mean, with the derates on its clock path, and the view from the mean without
+them. The gap grows with the clock latency, which is about three times higher
+in the top.
