@@ -209,9 +209,20 @@ check-handoff``). In run ``handoff_1`` it passed on each folder's netlist.
 
 The sign-off command checks abstracts under ``lef`` only for drawn cells, and
 refuses ``--only lef`` for a block. The tile's abstract is judged at the top,
-as item ``lef/qr_tile`` of the ``macros`` check, against the layout that the
-top was built with. The top's own abstract has no level above it in this
-project, so no sign-off check covers it yet.
+as item ``lef/qr_tile`` of the ``macros`` check, against the tile that the
+top's database holds. In run ``so_lef_turriff_qr`` (``--only macros`` on the
+top of ``turriff_qr_route_1``) that item failed with 11 differences::
+
+  fail lef/qr_tile: 11 differences from the LEF that the layout was made with:
+  the obstructions on LVTN, the obstructions on LVTP, ...
+
+On every obstruction layer (LVTN to SLVTP and M1 to M5) the handed-over
+abstract reaches 136.139 um, and the one in the top's database 135.293 um.
+Pins, size and supply pins agree, and so do the Liberty views and the model
+with the abstract. The top's database was built on an earlier abstract of the
+tile, so the item can pass only on the next top run, which must also take the
+abstract without implant obstructions. The top's own abstract has no level
+above it in this project, so no sign-off check covers it yet.
 
 ``make check-handoff`` also times each view on its ports in a session of its
 corner (``tests/checks/model_ports.tcl``) and gives the worst slack at the
