@@ -129,3 +129,24 @@ test or run that covers the finding and says whether it has been run.
      - START clears itself after one ``axi_aclk`` cycle, and while the core is in
        reset its previous-value flop follows START.
      - bench run ``core_reset``; passes
+   * - V1
+     - Revision with a strip of about 26 um, a clock trunk with one tap per
+       tile column and a grid sized from the workload current. The latency at
+       the top's registers is about 500 ps at SS. A ``mat_in_data`` bit
+       reaches its port register at about 425 ps, while the register's clock
+       arrives at 500 ps (525 ps late-derated), so hold would fail by over
+       100 ps on all 515 inputs at SS.
+     - medium (as reported)
+     - Wrong as stated. Port budgets count from the mean clock arrival at each
+       interface's port registers, so the latency cancels. What remains is
+       that the minimum delay of every input is 0 ps, and a port register
+       clocked later than its interface's mean fails hold by its offset plus
+       the hold time and the 8 ps uncertainty. The port registers of each
+       interface are kept within 50 ps of each other, the hold delay that the
+       late inputs need is counted in the strip, and the insertion delay at
+       the port registers at each corner is given to integration.
+     - the top's sign-off hold at SS and FF on the input port paths, and its
+       port-skew item; the insertion delays in the integration notes; not yet
+       run on the revised top (on the 18 um strip, ``signoff_top_2`` misses
+       input hold by 13.7 ps at SS and 32.4 ps at FF, with 98.9 ps of port
+       skew)
