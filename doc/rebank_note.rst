@@ -1,50 +1,79 @@
 Rebank note: fakeram_256x128 to fakeram_256x64
 ==============================================
 
-The memory release withdraws the 256-word by 128-bit single-port SRAM that the
-architecture planned five times per tile. Each tile of Turriff-QR now holds ten
-``fakeram_256x64`` macros, two for each planned macro, and no netlist or
-database of the block holds the withdrawn shape.
+Each ``qr_tile`` keeps 160 kbit of single-port SRAM for its rows of the panel,
+two trailing blocks and its copy of T. The architecture placed these in five
+``fakeram_256x128`` macros (256 words of 128 bits) in every tile, forty in the
+block. The new memory release withdraws that shape. Each tile now holds ten
+``fakeram_256x64`` macros (256 words of 64 bits), eighty in the block, with the
+same number of bits.
 
-Mapping
--------
+Where the shape was used
+------------------------
 
-The ten macros hold the arrays of the five planned ones in the same number of
-bits. Two 64-bit macros stand for each planned macro.
+==================  ===================  ========================================
+planned macros      macros now           contents
+==================  ===================  ========================================
+panel, two          P0 to P3             R and V, 32 row pairs by 32 columns
+trailing, two       C0 to C3             two buffers of 32 row pairs by 16 columns
+T, one              T0, T1               T (272 words), the tile's own columns of
+                                         W and W', scratch of the column step
+==================  ===================  ========================================
 
-===================  ==================  ==========================================
-planned macro        macros now          contents
-===================  ==================  ==========================================
-panel, two           P0 to P3            32 row pairs by 32 columns
-trailing buffers     C0 to C3            two buffers of 32 pairs by 16 columns
-T                    T0, T1              T, the tile's W and W' columns, scratch
-===================  ==================  ==========================================
+A 64-bit word holds one row pair of one column. P and C are split by row pair
+parity, so two consecutive row pairs are read in one cycle, and T is split by
+word parity. The word and address of every element are given in the
+specification (Memories).
 
-The word and address of every element are given in the specification
-(Memories). The ``fakeram_128x64`` shape would not serve, because the panel and
-trailing arrays fill 256 words exactly.
+Why not 128x64
+--------------
 
-Timing and cycle counts
------------------------
+The panel and the trailing buffers take 1,024 words each, which fill four
+256-word macros exactly, and T needs more than 256 words. The 128x64 shape
+holds half the words in about half the height (16.72 by 21.6 um against 16.72
+by 42.0 um), so every array would need twice as many macros, twenty a tile.
+That doubles the pin edges, halos and channels in a tile whose width is set by
+its macro channels, and adds a level of selection to the read path from macro
+to operand register, which already carries the macro's derated 240 ps
+clock-to-output.
 
-Every read still returns in the cycle after its address, as with the planned
-macro, so the cycle counts are the reference model's. The testbench measures a
-trailing block of 33,509 cycles at 512 rows and a column loop of 53 cycles,
-equal to the model (``runs/bench.rst``). The macro has only a typical timing
-view, which the constraints derate by 10%, so every slack through a macro is
-an estimate.
+Cycle counts
+------------
 
-Floorplan and power
--------------------
+Every read still returns its data in the cycle after its address, as the
+planned macro did, so the schedule and the cycle counts are those of the
+reference model. The testbench reads the counters and compares them with the
+model.
 
-The ten macros stand in two rows of five over the logic band, in mirrored
-pairs whose pin edges face shared channels of 24 um, with the T column's
-channel of 12 um (specification, Floorplan). For static IR, each active macro
+=============================  ==========  =======  ================================
+figure                         measured    limit    runs
+=============================  ==========  =======  ================================
+column loop                    53 cycles   60       ``signoff_tile_5``,
+                                                    ``signoff_top_2``
+trailing block, ROWS = 512     33,509      36,978   ``signoff_tile_5``,
+                               cycles               ``signoff_top_2``
+=============================  ==========  =======  ================================
+
+The macro has only a typical timing view, which the constraints derate by 10%,
+so every slack through a macro is an estimate. For static IR each active macro
 draws 3.5 mW.
 
-Build
------
+The withdrawn shape is absent
+-----------------------------
 
-``flow/lib/memories.sh`` lists the installed kit's fakeram views and leaves out
-``fakeram_256x128``. ``make check-memories`` and ``tests/checks/withdrawn.sh``
-search every netlist and database for the withdrawn shape.
+The build reads the memory list of the installed kit and drops
+``fakeram_256x128`` only (``flow/lib/memories.sh``). The project's withdrawn
+check searches netlists and databases for the shape and fails when it cannot
+read one.
+
+=====================================  ==================================  ============
+searched                               result                              run
+=====================================  ==================================  ============
+tile build results                     2 netlists and 22 databases, none   ``handoff_1``
+top build results (18 um strip)        2 netlists and 21 databases, none   ``handoff_1``
+tile and top hand-off folders          one netlist each, none              ``handoff_1``
+=====================================  ==================================  ============
+
+The ``macros`` check of the tile's sign-off run (``signoff_tile_5``) judges
+``fakeram_256x64`` as the tile's only macro, and that of the top
+(``signoff_top_2``) judges ``qr_tile`` as the top's only macro.
