@@ -1,7 +1,4 @@
-# usage: make LEVEL-model-ports (one openroad session for each corner)
-# Times a level's Liberty view on its ports with the level's own constraints and
-# prints the worst slack at the inputs and outputs, counted from the mean clock
-# arrival at the registers, for comparison with the level's sign-off run.
+# usage: make qr_tile-model-ports or turriff_qr-model-ports
 proc fail {message} {
   puts "FAIL model_ports - $message"
   exit 1
