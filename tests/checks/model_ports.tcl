@@ -14,7 +14,7 @@ foreach file [list $model $insertion $views/$design.lef $::env(FUNC_SDC)] {
 }
 
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  if {![string match */$design.lib $lib]} { read_liberty $lib }
+  read_liberty $lib
 }
 read_liberty $model
 
