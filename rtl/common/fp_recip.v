@@ -35,7 +35,7 @@ module fp_recip (
     .seed(seed)
   );
 
-  reg [23:0] m_reg;
+  reg [22:0] m_fraction;
   reg [15:0] q0_reg;
   reg [29:0] q1_reg;
   reg [10:0] base;
@@ -46,7 +46,7 @@ module fp_recip (
 
   always @(posedge clk) begin
     if (start) begin
-      m_reg <= m_value;
+      m_fraction <= t[22:0];
       q0_reg <= seed;
       base <= 11'd1022 - {1'b0, t[32:23]};
       result_sign <= t[33];
@@ -108,7 +108,7 @@ module fp_recip (
     end
     if (phase[3]) begin
       multiplicand <= {1'b0, product[45:16]};
-      multiplier <= {6'd0, m_reg};
+      multiplier <= {6'd0, 1'b1, m_fraction};
     end
     if (phase[5]) begin
       multiplicand <= c_value[30:0];
