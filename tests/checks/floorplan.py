@@ -32,8 +32,10 @@ STORAGE = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
-# hold repair put runs of more than eight buffers between flops of the top's chains
-MAX_PASS_THROUGH = 64
+# Hold repair in shift puts up to 15 buffers and gates between two stages of
+# the top's routed chains, against 6 after placement, and 16 allows for the
+# buffer at each scan pin.
+MAX_PASS_THROUGH = 16
 # the top gates each scan output with scan_en
 SCAN_OUT_GATE = re.compile(r"^AND2x")
 
