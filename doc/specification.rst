@@ -525,10 +525,23 @@ the tester and ``scan_en`` is 1. Every flop is a scan flop. Clock gates are
 clock domains. Each tile has two chains, and the top has two chains on ``clk`` and
 one on ``axi_aclk``. The tile chains pass through the top to its west-edge scan
 pins. Scan ports stand in the RTL, with outputs tied low until the flow stitches
-them. The top's chains start and end at their pins, and at the top every scan
-input and output passes an AND gate with ``scan_en`` beside its pin. In
-``func`` the scan ports are then constants, so no chain has to cross the die
-from or to the west edge within the stream budgets.
+them. The top's chains start and end at their pins.
+
+At the top every scan input and output passes an AND gate with ``scan_en``
+beside its pin, and a buffer stands between each gate and its pin. In ``func``
+the scan ports are then constants, so no chain has to cross the die from or to
+the west edge within the stream budgets. The gates of the tile chains' inputs
+stand in the RTL, so that the netlist and the RTL agree at the tiles' scan
+inputs. The other gates sit on chains that exist only after stitching, and
+the flow adds them.
+
+==================  ==========================  ===============================
+ports               gate                        added by
+==================  ==========================  ===============================
+``scan_in[15:0]``   ``g_scan_in[i].u_gate``     RTL (``scan_gate`` wrapper)
+``scan_in[18:16]``  ``scan_in_gate_<i>``        flow, after stitching
+``scan_out[18:0]``  ``scan_out_gate_<i>``       flow, after stitching
+==================  ==========================  ===============================
 
 Utilization
 -----------
@@ -582,6 +595,9 @@ above an 18 um strip along the south edge, with channels of 10.8 um between
 them. Column c holds tile 2c in the near (south) row and tile 2c + 1 in the far
 row, above the pins of stream words 4c to 4c + 3. The top's own logic is placed
 in the strip, and in the channels where the strip does not hold it.
+
+The top's own logic is about 52,000 cells (52,499 in the first synthesis and
+52,415 in run ``turriff_qr_scan_1``), three times the first estimate of 17,000.
 
 The 1,024 stream data pins stand on the south edge on M5, in the scratchpad's
 order: 32-bit words of ``mat_in_data`` and ``res_out_data`` alternate from the

@@ -237,6 +237,23 @@ module turriff_qr (
     .nan_event(norm_nan)
   );
 
+  // tile scan inputs
+  // Each tile chain enters through an AND with scan_en, which the flow places
+  // beside the west-edge pin. In func the tile scan inputs are then constant,
+  // so no path runs from those pins across the die within the tile budgets.
+  wire [15:0] tile_scan_in;
+
+  genvar chain;
+  generate
+    for (chain = 0; chain < 16; chain = chain + 1) begin : g_scan_in
+      scan_gate u_gate (
+        .data(scan_in[chain]),
+        .scan_en(scan_en),
+        .gated(tile_scan_in[chain])
+      );
+    end
+  endgenerate
+
   // tiles
   // The tiles run in lockstep, so the sequencer and the star take valids, tags
   // and status from tile 0 alone.
@@ -244,7 +261,7 @@ module turriff_qr (
     .clk(clk),
     .rst_n(tile_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[1:0]),
+    .scan_in(tile_scan_in[1:0]),
     .scan_out(scan_out[1:0]),
     .cmd_tile(3'd0),
     .cmd_valid(cmd_valid),
@@ -279,7 +296,7 @@ module turriff_qr (
     .clk(clk),
     .rst_n(tile_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:2]),
+    .scan_in(tile_scan_in[3:2]),
     .scan_out(scan_out[3:2]),
     .cmd_tile(3'd1),
     .cmd_valid(cmd_valid),
@@ -314,7 +331,7 @@ module turriff_qr (
     .clk(clk),
     .rst_n(tile_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[5:4]),
+    .scan_in(tile_scan_in[5:4]),
     .scan_out(scan_out[5:4]),
     .cmd_tile(3'd2),
     .cmd_valid(cmd_valid),
@@ -349,7 +366,7 @@ module turriff_qr (
     .clk(clk),
     .rst_n(tile_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:6]),
+    .scan_in(tile_scan_in[7:6]),
     .scan_out(scan_out[7:6]),
     .cmd_tile(3'd3),
     .cmd_valid(cmd_valid),
@@ -384,7 +401,7 @@ module turriff_qr (
     .clk(clk),
     .rst_n(tile_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[9:8]),
+    .scan_in(tile_scan_in[9:8]),
     .scan_out(scan_out[9:8]),
     .cmd_tile(3'd4),
     .cmd_valid(cmd_valid),
@@ -419,7 +436,7 @@ module turriff_qr (
     .clk(clk),
     .rst_n(tile_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:10]),
+    .scan_in(tile_scan_in[11:10]),
     .scan_out(scan_out[11:10]),
     .cmd_tile(3'd5),
     .cmd_valid(cmd_valid),
@@ -454,7 +471,7 @@ module turriff_qr (
     .clk(clk),
     .rst_n(tile_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[13:12]),
+    .scan_in(tile_scan_in[13:12]),
     .scan_out(scan_out[13:12]),
     .cmd_tile(3'd6),
     .cmd_valid(cmd_valid),
@@ -489,7 +506,7 @@ module turriff_qr (
     .clk(clk),
     .rst_n(tile_reset_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:14]),
+    .scan_in(tile_scan_in[15:14]),
     .scan_out(scan_out[15:14]),
     .cmd_tile(3'd7),
     .cmd_valid(cmd_valid),

@@ -1,0 +1,9 @@
+module scan_gate (
+  input  data,
+  input  scan_en,
+  output gated
+);
+
+  assign gated = data & scan_en;
+
+endmodule
