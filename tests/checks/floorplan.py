@@ -36,7 +36,7 @@ PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 # the top's routed chains, against 6 after placement, and 16 allows for the
 # buffer at each scan pin.
 MAX_PASS_THROUGH = 16
-# the top gates each scan output with scan_en
+# scan pins gated with scan_en, data on either input after pin swapping
 SCAN_OUT_GATE = re.compile(r"^AND2x")
 
 results = []
@@ -622,8 +622,8 @@ def next_stages(net, depth=0):
             output = inst.findITerm("Y").getNet()
             if output is not None:
                 stages += next_stages(output, depth + 1)
-        elif (SCAN_OUT_GATE.match(master.getName()) and pin == "A" and depth < MAX_PASS_THROUGH
-              and root_port(inst.findITerm("B").getNet()) == "scan_en"):
+        elif (SCAN_OUT_GATE.match(master.getName()) and pin in ("A", "B") and depth < MAX_PASS_THROUGH
+              and root_port(inst.findITerm("B" if pin == "A" else "A").getNet()) == "scan_en"):
             output = inst.findITerm("Y").getNet()
             if output is not None:
                 stages += next_stages(output, depth + 1)
