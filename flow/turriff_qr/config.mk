@@ -36,8 +36,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # floorplan
-export DIE_AREA = 0 0 632.88 305.64
-export CORE_AREA = 1.08 1.08 631.8 304.56
+export DIE_AREA = 0 0 632.88 311.31
+export CORE_AREA = 1.08 1.08 631.8 310.23
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/tiles.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08

@@ -21,11 +21,16 @@ TARGETS = {
         "through_tiles": 16,
         "tile_channel": 12.0,
         "aspect": 2.0,
+        "strip": 26.0,
+        "strip_utilization": 50.0,
+        "channel_density": 20.0,
     },
 }
 
 # allowed distance from the utilization target, in points
 UTILIZATION_TOLERANCE = 3.0
+STRIP_TOLERANCE = 1.0
+STRIP_UTILIZATION_TOLERANCE = 5.0
 ASPECT_TOLERANCE = 0.1
 
 STORAGE = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL)")
@@ -542,6 +547,51 @@ if block_name == "turriff_qr":
         bad.append("no channel between tiles to measure")
     report("tile_channels", not bad, f"{widest:g}um",
            f"limit {target['tile_channel']:g} um; " + "; ".join(bad[:4]) if bad else f"{len(gaps)} channels")
+
+    # strip and channels
+    if len(levels) != 2 or halo_y is None:
+        report("strip", False, "-", "no near row of tiles or no halo to measure from")
+        report("channel_blockage", False, "-", "no near row of tiles or no halo to measure from")
+    else:
+        strip_top = levels[0] - halo_y
+        strip_area = (core[2] - core[0]) * (strip_top - core[1])
+        height = um(levels[0] - die[1], dbu)
+        inside = []
+        outside = []
+        for inst in logic_cells:
+            if inst.getPlacementStatus() == "NONE":
+                continue
+            middle = (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2
+            (inside if middle < strip_top else outside).append(inst)
+        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in inside)
+        problems = []
+        if abs(height - target["strip"]) > STRIP_TOLERANCE:
+            problems.append(f"strip {height:g} um, target about {target['strip']:g} um")
+        note = f"{height:g} um to the near row, {stage}"
+        if stage == "placement":
+            value = 100.0 * area / strip_area if strip_area > 0 else 100.0
+            note += f", {value:.1f}% of {um(um(strip_area, dbu), dbu):.0f} um2 holds {len(inside)} cells"
+            if abs(value - target["strip_utilization"]) > STRIP_UTILIZATION_TOLERANCE:
+                problems.append(f"utilization {value:.1f}%, target {target['strip_utilization']:g} "
+                                f"+- {STRIP_UTILIZATION_TOLERANCE:g} points")
+        report("strip", not problems, f"{height:g}um", "; ".join(problems) if problems else note)
+
+        above = (core[0], strip_top, core[2], core[3])
+        over = [blockage for blockage in block.getBlockages()
+                if overlap(box_tuple(blockage.getBBox()), above)]
+        covered = union_area([clip(box_tuple(blockage.getBBox()), above) for blockage in over])
+        densities = [blockage.getMaxDensity() if 0 < blockage.getMaxDensity() < 100 else 0 for blockage in over]
+        problems = []
+        if covered < (above[2] - above[0]) * (above[3] - above[1]):
+            problems.append("placement blockages leave part of the core above the strip open")
+        elif max(densities) > target["channel_density"]:
+            problems.append(f"blockage density {max(densities):g}%, at most {target['channel_density']:g}%")
+        channel_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in outside)
+        figure = f"{len(outside)} cells above the strip"
+        note = f"{um(um(channel_area, dbu), dbu):.0f} um2"
+        if over:
+            note += f", {len(over)} blockages at {'% and '.join(f'{d:g}' for d in sorted(set(densities)))}%"
+        report("channel_blockage", not problems, figure, "; ".join(problems) if problems else note)
 
 # scan
 
