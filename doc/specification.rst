@@ -577,11 +577,23 @@ the near row, so each tile port has a budget of 700 ps in ``func``. In
 Top
 ~~~
 
-The die is 632.88 by 305.64 um (2.07 to 1). The tiles stand in two rows of four
-above an 18 um strip along the south edge, with channels of 10.8 um between
-them. Column c holds tile 2c in the near (south) row and tile 2c + 1 in the far
-row, above the pins of stream words 4c to 4c + 3. The top's own logic is placed
-in the strip, and in the channels where the strip does not hold it.
+The die is 632.88 by 311.31 um (197,021 um2, 2.03 to 1). The tiles stand in two
+rows of four above a strip along the south edge, with channels of about 10.8 um
+between them. Column c holds tile 2c in the near (south) row and tile 2c + 1 in
+the far row, above the pins of stream words 4c to 4c + 3. The core ends on the
+last row below the far row's top halo, so no strip of core lies above the far
+row.
+
+The top's own logic is placed in the strip. The near row stands 25.92 um above
+the die's south edge, a multiple of both the 0.27 um row and the 0.192 um grid
+on which the tiles are placed, which leaves 23.76 um of rows below the tiles'
+halo (14,986 um2). At 18 um the strip held 7,640 um2 of cells at placement, and
+at 50% these need 15,280 um2, so the strip was raised to the nearest such
+multiple. The whole core above the strip is a placement blockage of 15%
+density, which admits the tie cells, repeaters and registers at the far row's
+pins and holds the rest of the top's logic in the strip. Fully blocked
+channels between the tile columns leave the buffers of the far row's nets no
+legal site.
 
 The 1,024 stream data pins stand on the south edge on M5, in the scratchpad's
 order: 32-bit words of ``mat_in_data`` and ``res_out_data`` alternate from the
@@ -591,10 +603,60 @@ pins stand on the west edge on M4. The north and east edges carry no pins. The
 order is written in ``flow/turriff_qr/pin_order.txt``.
 
 Signals use M1 to M7, and the far row is fed and drained across the near row on
-M6 and M7. The supply is a mesh on M8 and M9, joined by stacked vias to the
-tiles' M5 supply pins and to M5 straps over the strip, whose rows have rails on
-M1 and M2. The static drop is shared as 0.5% of the supply in the tile and
-2.5% in the top.
+M6 and M7. The top's supply uses no M6 or M7 track outside its via stacks.
+
+Power grid
+~~~~~~~~~~
+
+The supply is a mesh on M8 and M9, joined by stacked vias to the tiles' M5
+supply pins and to M5 straps over the strip and the channels, whose rows have
+rails on M1 and M2. The static drop is shared as 0.5% of the supply in the tile
+and 2.5% (17.5 mV) in the top. At the workload's 563 mW the block draws 0.80 A
+from 0.7 V, 99 mA in each tile and about 15 mA in the top's own logic.
+
+======  =================  ========  =============  ===========================
+layer   use                width     pitch per net  spacing
+======  =================  ========  =============  ===========================
+M1, M2  row rails          0.018 um  0.54 um        followpins
+M5      strip straps       0.12 um   5.4 um         0.072 um to the other net
+M8      mesh               0.544 um  3.13 um        1.021 um to the other net
+M9      mesh and bumps     2.0 um    6.0 um         1.0 um to the other net
+======  =================  ========  =============  ===========================
+
+A tile takes its current through its 26 M5 straps of each net (0.12 um wide,
+5.4 um apart), about 3.8 mA a strap. The drop analysis draws a macro's current
+at the middle of each supply pin. One micron of such a strap is 3.9 ohm
+(0.463 ohm per square), so each micron between that middle and the first via
+stack costs about 10 mV. The M8 pitch is therefore the distance between the
+middles of the two tile rows (147.07 um) divided by 47, and the gap between a
+VDD and a VSS strap lies on both middles, which puts the nearest stack of
+either net 0.78 um from the middle. The 1.021 um gap is the deck's 1.0 um
+spacing for M8 shapes with edges longer than 1 um, and a strap is never placed
+over part of an M5 strap.
+
+The stack from M5 to M8 passes V5, V6 and V7 (11.8, 8.2 and 8.2 ohm a cut).
+The deck's cut spacing (33 nm on V5, 45 nm on V6 and V7) gives a cut pitch of
+80 nm. The stack's M6 pad is as tall as the M8 strap less its enclosure, and
+the deck bars M6 taller than 640 nm or an even multiple of its 32 nm width, so
+the M8 strap is 0.544 um and its pad 0.534 um, which holds seven cuts on each
+layer, about 4.0 ohm a stack. A wider M8 strap gains cuts but moves the
+stack's centre away from the pin's middle, and the two nearly cancel.
+
+The mesh itself is sized by the spread from the bumps. M8 gives each net
+2.3 ohm per square (0.401 ohm per square, 3.13 um pitch, 0.544 um straps). M9
+takes the layer's widest strap, 2.0 um, at 1.0 um spacing, 1.2 ohm per square
+for each net. The bumps are 16 um pads in columns 40 um apart, with rows over
+the middle of each tile row and between them at 36.77 um, rails alternating
+(60 of each). Each is fed at four points along every M9 strap of its rail
+under the pad. ``flow/turriff_qr/bumps.py`` writes these points from the
+floorplan's M9 straps into the sign-off configuration.
+
+At a tile pin's middle the drop is then about 7.9 mV along the M5 strap,
+7 mV in the stack and 6 mV in the mesh. The analysis of the floorplan in run
+``turriff_qr_floorplan_4`` gives 3.05% on VDD and 3.24% on VSS, an estimate on
+the power of the previous routed run. The share of 2.5% is not met, because
+the strap and the stack alone, both set by the tile's 0.12 um M5 straps, take
+15 mV.
 
 Clocking
 ~~~~~~~~
