@@ -109,8 +109,18 @@ obstruction at 136.139 um, and no shape of the tile's GDS lies on M1 to M5
 outside it, so a top routed on the present views cannot repeat the shorts. The
 pins and the grid of the top play no part.
 
+After the resizer (``3_4_place_resized.odb``) the project's floorplan check
+gives::
+
+  PASS strip 25.92um (25.92 um to the near row, placement, 45.6% of 14986 um2 holds 51679 cells)
+  PASS channel_blockage 5862 cells above the strip (686 um2, 1 blockages at 15%)
+
 What was not run
 ----------------
+
+Detailed placement and timing repair of this floorplan were still running
+when this record was written, so the strip's utilization after repair, the
+placed picture and the drop on the placed database are not given here.
 
 Clock tree, routing and the sign-off checks were not run on this floorplan.
 The drop figures rest on the floorplan's grid and the power of the previous
