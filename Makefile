@@ -163,7 +163,7 @@ $(TOP)/hash/synth: FORCE | $(TILE)/final/handoff.stamp
 $(TOP)/hash/floorplan: FORCE | $(TILE)/final/handoff.stamp
 	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,placement),flow/turriff_qr/tiles.tcl flow/turriff_qr/pins.tcl flow/turriff_qr/pin_order.txt flow/turriff_qr/pdn.tcl $(SCAN) $(TILE)/final/qr_tile.lef)
 $(TOP)/hash/place: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,clock tree),flow/turriff_qr/func.sdc $(SCAN) flow/turriff_qr/scan_stitch.tcl flow/lib/place_report.tcl)
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,clock tree),flow/turriff_qr/func.sdc $(SCAN) flow/turriff_qr/scan_stitch.tcl flow/turriff_qr/post_global_place.tcl flow/lib/place_report.tcl)
 
 $(TOP)/results/1_synth.odb: $(TOP)/hash/synth
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE_SYNTH)" clean_synth

@@ -579,20 +579,32 @@ if block_name == "turriff_qr":
         report("strip", not problems, f"{height:g}um", "; ".join(problems) if problems else note)
 
         above = (core[0], strip_top, core[2], core[3])
-        over = [blockage for blockage in block.getBlockages()
-                if overlap(box_tuple(blockage.getBBox()), above)]
-        covered = union_area([clip(box_tuple(blockage.getBBox()), above) for blockage in over])
-        densities = [blockage.getMaxDensity() if 0 < blockage.getMaxDensity() < 100 else 0 for blockage in over]
-        problems = []
-        if covered < (above[2] - above[0]) * (above[3] - above[1]):
-            problems.append("placement blockages leave part of the core above the strip open")
-        elif max(densities) > target["channel_density"]:
-            problems.append(f"blockage density {max(densities):g}%, at most {target['channel_density']:g}%")
         channel_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in outside)
         figure = f"{len(outside)} cells above the strip"
         note = f"{um(um(channel_area, dbu), dbu):.0f} um2"
-        if over:
-            note += f", {len(over)} blockages at {'% and '.join(f'{d:g}' for d in sorted(set(densities)))}%"
+        problems = []
+        if stage == "floorplan":
+            # the blockage that global placement honours
+            over = [blockage for blockage in block.getBlockages()
+                    if overlap(box_tuple(blockage.getBBox()), above)]
+            covered = union_area([clip(box_tuple(blockage.getBBox()), above) for blockage in over])
+            densities = [blockage.getMaxDensity() if 0 < blockage.getMaxDensity() < 100 else 0 for blockage in over]
+            if covered < (above[2] - above[0]) * (above[3] - above[1]):
+                problems.append("placement blockages leave part of the core above the strip open")
+            elif max(densities) > target["channel_density"]:
+                problems.append(f"blockage density {max(densities):g}%, at most {target['channel_density']:g}%")
+            if over:
+                note += f", {len(over)} blockages at {'% and '.join(f'{d:g}' for d in sorted(set(densities)))}%"
+        else:
+            # The flow removes the blockage after global placement, since
+            # detailed placement would take it as full, so a placed database
+            # is held to the density of the cells over the channels.
+            tiles_above = [clip(grow(box_tuple(inst.getBBox()), halo_x, halo_y), above) for inst in tiles]
+            free = (above[2] - above[0]) * (above[3] - above[1]) - union_area(tiles_above)
+            density = 100.0 * channel_area / free if free > 0 else 100.0
+            note += f", {density:.1f}% of {um(um(free, dbu), dbu):.0f} um2 of channels"
+            if density > target["channel_density"]:
+                problems.append(f"cells over the channels at {density:.1f}%, at most {target['channel_density']:g}%")
         report("channel_blockage", not problems, figure, "; ".join(problems) if problems else note)
 
 # scan
