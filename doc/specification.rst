@@ -606,7 +606,10 @@ multiple. The whole core above the strip is a placement blockage of 15%
 density, which admits the tie cells, repeaters and registers at the far row's
 pins and holds the rest of the top's logic in the strip. Fully blocked
 channels between the tile columns leave the buffers of the far row's nets no
-legal site.
+legal site. Detailed placement takes any blockage as full, so the blockage is
+removed once global placement is done and the cells over the channels are
+legalized where they stand. The placed top is then held to at most 20% cell
+density over the channels.
 
 The top's own logic is about 52,000 cells (52,499 in the first synthesis and
 52,415 in run ``turriff_qr_scan_1``), three times the first estimate of 17,000.

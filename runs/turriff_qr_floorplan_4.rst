@@ -115,12 +115,25 @@ gives::
   PASS strip 25.92um (25.92 um to the near row, placement, 45.6% of 14986 um2 holds 51679 cells)
   PASS channel_blockage 5862 cells above the strip (686 um2, 1 blockages at 15%)
 
+Detailed placement
+------------------
+
+Detailed placement of this floorplan failed on 4,990 cells, all of them
+placed by global placement above the strip (``3_5_place_dp.log``)::
+
+  [INFO DPL-0034] Detailed placement failed on the following 4990 instances:
+
+Detailed placement takes the 15% blockage as full, so the cells that global
+placement put under it at that density had no site. The same database with
+the blockage removed was legalized (0.2 um mean and 69 um largest
+displacement, ``check_placement`` clean). The flow now removes the blockage
+after global placement (``post_global_place.tcl``), and the floorplan check
+holds the placed top to the density of the cells over the channels instead,
+5.0% of 13,772 um2 here against 20%, and 28.7% on the 18 um strip's
+placement, which fails.
+
 What was not run
 ----------------
-
-Detailed placement and timing repair of this floorplan were still running
-when this record was written, so the strip's utilization after repair, the
-placed picture and the drop on the placed database are not given here.
 
 Clock tree, routing and the sign-off checks were not run on this floorplan.
 The drop figures rest on the floorplan's grid and the power of the previous
