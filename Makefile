@@ -47,7 +47,7 @@ TILE := $(BUILD)/qr_tile
 $(TILE)/hash/synth: FORCE
 	$(call hash,$@,$(DONT_USE_SYNTH) $(call config_until,qr_tile,floorplan),$(TILE_RTL) flow/qr_tile/func.sdc flow/qr_tile/flow.sdc flow/lib/memories.sh)
 $(TILE)/hash/floorplan: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,placement),flow/qr_tile/macros.tcl flow/qr_tile/keepout.tcl flow/qr_tile/pdn.tcl $(SCAN))
+	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,placement),flow/qr_tile/macros.tcl flow/qr_tile/keepout.tcl flow/qr_tile/pdn.tcl flow/qr_tile/ties.tcl $(SCAN))
 $(TILE)/hash/place: FORCE
 	$(call hash,$@,$(DONT_USE) $(call config_until,qr_tile,views),flow/qr_tile/func.sdc $(SCAN) flow/lib/place_report.tcl)
 $(TILE)/hash/views: FORCE

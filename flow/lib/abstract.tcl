@@ -41,5 +41,36 @@ if {$tree} {
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  set lef $views/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The abstract writer blocks every implant layer over the whole core. The
+  # top's LVS and the sign-off LEF check take those shapes for real layers,
+  # so the implant obstructions are dropped from the view.
+  set tech [[ord::get_db] getTech]
+  set handle [open $lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set obstruction 0
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstruction 1
+    } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+      set obstruction 0
+      set skip 0
+    } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} { utl::error FLW 9070 "obstruction on unknown layer $name" }
+      set skip [expr {[$layer getType] eq "IMPLANT"}]
+      incr dropped $skip
+    }
+    if {!$skip} { lappend kept $line }
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  utl::info FLW 9071 "$dropped implant obstructions dropped from the abstract"
 }

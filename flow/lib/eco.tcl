@@ -39,7 +39,7 @@ lassign [slacks] setup hold
 # the resizer's own swap crashed in the global router's callback on a routed
 # database in a trial on the platform's small example design, so the swaps
 # are made here, a round at a time, each round on the paths that still fail.
-# Hold is not repaired here; what fails is listed with the run.
+# Hold is not repaired here, but it is judged with every round (below).
 proc faster_master {master} {
   set name [$master getName]
   if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} next] &&
@@ -80,9 +80,11 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 9059 "[dict size $clock_cells] cells drive clock nets"
-for {set round 1} {$setup < 0 && $round <= 12} {incr round} {
+
+# cells between the startpoint and the endpoint of the paths below a slack
+proc path_cells {delay slack} {
   set cells {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -slack_max $slack] {
     set path [$path_end path]
     set pins [$path pins]
     set first [lsearch -exact $pins [[$path start_path] pin]]
@@ -92,28 +94,61 @@ for {set round 1} {$setup < 0 && $round <= 12} {incr round} {
     foreach pin [lrange $pins $first $last] {
       set inst [$pin instance]
       if {$inst eq "NULL"} continue
-      dict set cells [get_full_name $inst] $inst
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst ne "NULL"} { dict set cells [$db_inst getName] $db_inst }
     }
   }
+  return $cells
+}
+
+# A faster cell also shortens every hold path through it, and on the top one
+# round of swaps took 40 ps from hold. After each round, the swaps on paths
+# that now fall below the hold floor are undone and those cells are kept out
+# of later rounds. The floor is the hold slack before the ECO, at most 2 ps.
+set hold_floor [expr {min($hold, 2.0)}]
+set held {}
+set original {}
+for {set round 1} {$setup < 0 && $round <= 12} {incr round} {
+  set cells [path_cells max 0]
   lassign [vt_counts $block] all slvt
   set count 0
-  dict for {name inst} $cells {
-    set db_inst [sta::sta_to_db_inst $inst]
-    if {$db_inst eq "NULL" || [dict exists $clock_cells [$db_inst getName]]} continue
-    set next [faster_master [$db_inst getMaster]]
+  set previous {}
+  dict for {name db_inst} $cells {
+    if {[dict exists $clock_cells $name] || [dict exists $held $name]} continue
+    set master [$db_inst getMaster]
+    set next [faster_master $master]
     if {$next eq "NULL"} continue
     if {[string match *_ASAP7_75t_SL [$next getName]]} {
       if {100.0 * ($slvt + 1) / $all > $slvt_limit} continue
       incr slvt
     }
+    if {![dict exists $original $name]} { dict set original $name [$master getName] }
+    dict set previous $name $master
     $db_inst swapMaster $next
-    dict set ::swaps [$db_inst getName] [$next getName]
+    dict set swaps $name [$next getName]
     incr count
   }
-  incr swapped $count
   lassign [slacks] setup hold
-  utl::info FLW 9055 "round $round: [dict size $cells] cells on failing paths, $count swapped"
-  if {$count == 0} break
+
+  set undone 0
+  if {$hold < $hold_floor} {
+    dict for {name db_inst} [path_cells min $hold_floor] {
+      if {![dict exists $previous $name]} continue
+      set master [dict get $previous $name]
+      $db_inst swapMaster $master
+      if {[$master getName] eq [dict get $original $name]} {
+        dict unset swaps $name
+      } else {
+        dict set swaps $name [$master getName]
+      }
+      dict set held $name 1
+      incr undone
+    }
+    lassign [slacks] setup hold
+  }
+  incr swapped [expr {$count - $undone}]
+  utl::info FLW 9055 "round $round: [dict size $cells] cells on failing setup paths, $count swapped, $undone undone for hold"
+  if {$count == $undone} break
 }
 lassign [vt_counts $block] all slvt
 utl::info FLW 9051 "$swapped cells swapped in place, SLVT share [format %.1f [expr {100.0 * $slvt / $all}]]%"

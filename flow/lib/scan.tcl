@@ -54,6 +54,24 @@ proc scan::clock_root {net} {
   return ""
 }
 
+# the clock gate in front of a clock pin, or "" for an ungated flop
+proc scan::clock_gate {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst getName] }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
 proc scan::port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} { utl::error FLW 9013 "no port $name" }
@@ -111,6 +129,33 @@ proc scan::serpentine {entries band ascending} {
   return $keyed
 }
 
+# One walk over the groups of a clock gate each, in the serpentine order of
+# their centres, with a serpentine inside each group. Neighbours in a chain
+# then share a gated clock, and hold repair has little skew to cover.
+proc scan::grouped {entries band ascending} {
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set along 0
+    set across 0
+    foreach entry $members {
+      incr along [lindex $entry 0]
+      incr across [lindex $entry 1]
+    }
+    set size [llength $members]
+    lappend centres [list [expr {$along / $size}] [expr {$across / $size}] $gate]
+  }
+  set walk {}
+  foreach centre [scan::serpentine $centres $band $ascending] {
+    set members [dict get $groups [lindex $centre 2]]
+    lappend walk {*}[scan::serpentine $members $band $ascending]
+  }
+  return $walk
+}
+
 # Chains are cut from one serpentine walk over each domain's flops, in bands
 # of 10 um, so that neighbours in a chain are neighbours on the die. Where the
 # scan ports are already placed on one side, each chain instead takes a slice
@@ -126,7 +171,8 @@ proc scan::stitch {chains} {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock [scan::clock_root [[$inst findITerm CLK] getNet]]
     if {$clock eq ""} { utl::error FLW 9014 "no clock port found for [$inst getName]" }
-    dict lappend flops $clock [concat [$inst getLocation] [list $inst]]
+    set gate [scan::clock_gate [[$inst findITerm CLK] getNet]]
+    dict lappend flops $clock [concat [$inst getLocation] [list $inst $gate]]
   }
 
   set per_domain {}
@@ -143,10 +189,10 @@ proc scan::stitch {chains} {
     if {$side eq ""} {
       set entries {}
       foreach entry $located {
-        lassign $entry x y inst
-        lappend entries [list $y $x $inst]
+        lassign $entry x y inst gate
+        lappend entries [list $y $x $inst $gate]
       }
-      set walk [scan::serpentine $entries $band 1]
+      set walk [scan::grouped $entries $band 1]
       for {set part 0} {$part < $parts} {incr part} {
         set first [expr {$part * $count / $parts}]
         set last [expr {($part + 1) * $count / $parts - 1}]
@@ -156,12 +202,12 @@ proc scan::stitch {chains} {
       # along runs away from the ports, across runs along their side
       set entries {}
       foreach entry $located {
-        lassign $entry x y inst
+        lassign $entry x y inst gate
         switch $side {
-          west { lappend entries [list $x $y $inst] }
-          east { lappend entries [list [expr {-$x}] $y $inst] }
-          south { lappend entries [list $y $x $inst] }
-          north { lappend entries [list [expr {-$y}] $x $inst] }
+          west { lappend entries [list $x $y $inst $gate] }
+          east { lappend entries [list [expr {-$x}] $y $inst $gate] }
+          south { lappend entries [list $y $x $inst $gate] }
+          north { lappend entries [list [expr {-$y}] $x $inst $gate] }
         }
       }
       set entries [lsort -integer -index 1 $entries]
@@ -170,8 +216,8 @@ proc scan::stitch {chains} {
         set last [expr {($part + 1) * $count / $parts - 1}]
         set slice [lrange $entries $first $last]
         set half [expr {[llength $slice] / 2}]
-        set out [scan::serpentine [lrange $slice 0 [expr {$half - 1}]] $band 1]
-        set back [scan::serpentine [lrange $slice $half end] $band 0]
+        set out [scan::grouped [lrange $slice 0 [expr {$half - 1}]] $band 1]
+        set back [scan::grouped [lrange $slice $half end] $band 0]
         lappend walks [concat $out $back]
       }
     }

@@ -1,6 +1,12 @@
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest register leaf buffer of its clock. The SRAM then
-# sees the leaf level's latency plus the short wire from that buffer.
+# Each SRAM is clocked through a short chain of buffers from the register
+# tree, one about every 45 um from the tree's buffer in the band along the
+# pin channel to the SRAM's clock pin. A single buffer at the pin, fed from
+# the leaf level, took its input over the 90 um from the band to the north
+# row and clocked the SRAMs 100 to 180 ps after the registers that write them.
+# Hold repair paid for that with chains of buffers in front of every address
+# and data pin, and the buffer sat on the weakest point of the grid. A chain
+# that still clocks its SRAM after the registers' mean arrival is fed again
+# one level up the tree.
 set block [ord::get_db_block]
 
 proc leaf_buffers {net} {
@@ -31,7 +37,61 @@ proc leaf_buffers {net} {
   return $found
 }
 
-set count 0
+set dbu [$block getDbUnitsPerMicron]
+set span [expr {45 * $dbu}]
+
+proc build_chain {sram input master index} {
+  set block [ord::get_db_block]
+  set driver [[$input getFirstOutput] getInst]
+  lassign [$driver getLocation] x0 y0
+  lassign [[$sram findITerm clk] getAvgXY] found x1 y1
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil(double($length) / $::span)))}]
+  set chain {}
+  set net $input
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {double($stage) * $length / $stages}]
+    if {$along <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? $along - $across : $across - $along)}]
+    }
+    set buffer [odb::dbInst_create $block $master "sram_clkbuf_${index}_$stage"]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "sram_clkbuf_${index}_${stage}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend chain $buffer
+  }
+  [$sram findITerm clk] connect $net
+  return $chain
+}
+
+proc remove_chain {sram chain} {
+  [$sram findITerm clk] disconnect
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# the clock net one level above a net of the tree, or NULL
+proc level_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return NULL }
+  set pin [[$driver getInst] findITerm A]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "CLOCK"} { return NULL }
+  return [$pin getNet]
+}
+
+set chains {}
+set index 0
 foreach entry $::sram_clocks {
   lassign $entry sram root_name
   set root [$block findNet $root_name]
@@ -52,17 +112,45 @@ foreach entry $::sram_clocks {
   }
 
   set input [[$best findITerm A] getNet]
-  set name "sram_clkbuf_$count"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  $buffer setLocation [expr {int($px)}] [expr {int($py)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  incr count
+  set master [$best getMaster]
+  set chain [build_chain $sram $input $master $index]
+  lappend chains [list $sram $input $master $index $chain]
+  incr index
 }
 global_connect
 detailed_placement
-utl::info FLW 9043 "$count SRAM clock pins hung on the register tree"
+utl::info FLW 9043 "$index SRAM clock pins hung on the register tree"
+
+# chains that clock their SRAM after the registers
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set sum 0.0
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr registers
+  }
+  set mean [expr {$sum / $registers}]
+  set moved 0
+  set next {}
+  foreach entry $chains {
+    lassign $entry sram input master index chain
+    set name [$sram getName]
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    utl::info FLW 9044 "$name clock at [format %.1f $arrival] ps through [llength $chain] buffers, registers' mean [format %.1f $mean] ps"
+    set above [level_above $input]
+    if {$arrival > $mean && $above ne "NULL"} {
+      remove_chain $sram $chain
+      set input $above
+      set chain [build_chain $sram $input $master $index]
+      incr moved
+    }
+    lappend next [list $sram $input $master $index $chain]
+  }
+  set chains $next
+  if {$moved == 0} break
+  global_connect
+  detailed_placement
+}

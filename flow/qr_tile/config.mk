@@ -37,6 +37,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(LIB_DIR_FLOW)/scan_swap.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export FOOTPRINT_TCL = $(BLOCK_DIR)/ties.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
@@ -56,8 +57,13 @@ export POST_DETAIL_PLACE_TCL = $(LIB_DIR_FLOW)/connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LIB_DIR_FLOW)/connect.tcl
 
 # repair
-export SETUP_SLACK_MARGIN = 0
+# The routed wires of the band cost up to 70 ps against global routing, so
+# setup is repaired with 20 ps in hand. Slew is repaired to 80% of the 320 ps
+# limit, since the routed lanes' high-fanout nets exceed their estimates.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export SKIP_LAST_GASP = 0
 
 # clock tree
@@ -71,12 +77,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # routing
 # With the platform's flat 25% derating, global routing kept about 550
 # overflow at the middle of the band, where the nets of both lanes and the
-# read data of all ten macros cross, and its incremental rounds after repair
-# did not end. The layer adjustments of pre_grt.tcl bring it to a few. Timing
-# is repaired on the routed database instead of after global routing.
+# read data of all ten macros cross. The layer adjustments of pre_grt.tcl
+# bring it to none. Slew, setup and hold are repaired again on the global
+# route's parasitics, and the ECO on the routed database takes what is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_grt.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # detailed routing
 # The router left 22 to 46 violations from its 17th round on, and its rounds
