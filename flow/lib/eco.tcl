@@ -39,11 +39,22 @@ lassign [slacks] setup hold
 # the resizer's own swap crashed in the global router's callback on a routed
 # database in a trial on the platform's small example design, so the swaps
 # are made here, a round at a time, each round on the paths that still fail.
-# Hold is not repaired here, but it is judged with every round (below).
+# Hold is judged with every round, and what fails after the setup rounds is
+# repaired the other way, by slower flavours (below).
 proc faster_master {master} {
   set name [$master getName]
   if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} next] &&
       ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} next]} { return NULL }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $next]} { return NULL }
+  }
+  return [[ord::get_db] findMaster $next]
+}
+
+proc slower_master {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} next] &&
+      ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} next]} { return NULL }
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $next]} { return NULL }
   }
@@ -150,6 +161,53 @@ for {set round 1} {$setup < 0 && $round <= 12} {incr round} {
   utl::info FLW 9055 "round $round: [dict size $cells] cells on failing setup paths, $count swapped, $undone undone for hold"
   if {$count == $undone} break
 }
+# hold rounds
+# The same in reverse: the cells of failing hold paths take the next slower
+# flavour, and a swap that takes setup below 0 ps (or below its slack before
+# these rounds) is undone. Cells undone for hold above are slow already.
+set setup_floor [expr {min($setup, 0.0)}]
+for {set round 1} {$hold < 0 && $round <= 6} {incr round} {
+  set cells [path_cells min 0]
+  set count 0
+  set previous {}
+  dict for {name db_inst} $cells {
+    if {[dict exists $clock_cells $name] || [dict exists $held $name]} continue
+    set master [$db_inst getMaster]
+    set next [slower_master $master]
+    if {$next eq "NULL"} continue
+    if {![dict exists $original $name]} { dict set original $name [$master getName] }
+    dict set previous $name $master
+    $db_inst swapMaster $next
+    if {[$next getName] eq [dict get $original $name]} {
+      dict unset swaps $name
+    } else {
+      dict set swaps $name [$next getName]
+    }
+    incr count
+  }
+  lassign [slacks] setup hold
+
+  set undone 0
+  if {$setup < $setup_floor} {
+    dict for {name db_inst} [path_cells max $setup_floor] {
+      if {![dict exists $previous $name]} continue
+      set master [dict get $previous $name]
+      $db_inst swapMaster $master
+      if {[$master getName] eq [dict get $original $name]} {
+        dict unset swaps $name
+      } else {
+        dict set swaps $name [$master getName]
+      }
+      dict set held $name 1
+      incr undone
+    }
+    lassign [slacks] setup hold
+  }
+  incr swapped [expr {$count - $undone}]
+  utl::info FLW 9054 "hold round $round: [dict size $cells] cells on failing hold paths, $count swapped, $undone undone for setup"
+  if {$count == $undone} break
+}
+
 lassign [vt_counts $block] all slvt
 utl::info FLW 9051 "$swapped cells swapped in place, SLVT share [format %.1f [expr {100.0 * $slvt / $all}]]%"
 
