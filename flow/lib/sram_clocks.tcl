@@ -40,14 +40,14 @@ proc leaf_buffers {net} {
 set dbu [$block getDbUnitsPerMicron]
 set span [expr {45 * $dbu}]
 
-proc build_chain {sram input master index} {
+proc build_chain {sram input master index span} {
   set block [ord::get_db_block]
   set driver [[$input getFirstOutput] getInst]
   lassign [$driver getLocation] x0 y0
   lassign [[$sram findITerm clk] getAvgXY] found x1 y1
   set across [expr {abs($x1 - $x0)}]
   set length [expr {$across + abs($y1 - $y0)}]
-  set stages [expr {max(1, int(ceil(double($length) / $::span)))}]
+  set stages [expr {max(1, int(ceil(double($length) / $span)))}]
   set chain {}
   set net $input
   for {set stage 0} {$stage < $stages} {incr stage} {
@@ -113,7 +113,7 @@ foreach entry $::sram_clocks {
 
   set input [[$best findITerm A] getNet]
   set master [$best getMaster]
-  set chain [build_chain $sram $input $master $index]
+  set chain [build_chain $sram $input $master $index $span]
   lappend chains [list $sram $input $master $index $chain]
   incr index
 }
@@ -144,7 +144,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$arrival > $mean && $above ne "NULL"} {
       remove_chain $sram $chain
       set input $above
-      set chain [build_chain $sram $input $master $index]
+      set chain [build_chain $sram $input $master $index $span]
       incr moved
     }
     lappend next [list $sram $input $master $index $chain]

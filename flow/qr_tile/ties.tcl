@@ -10,15 +10,6 @@ set tie(1) [lindex $::env(TIEHI_CELL_AND_PORT) 0]
 set port(0) [lindex $::env(TIELO_CELL_AND_PORT) 1]
 set port(1) [lindex $::env(TIEHI_CELL_AND_PORT) 1]
 
-proc tie_value {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return "" }
-  set master [[$driver getInst] getMaster]
-  if {[$master getName] eq $::tie(0)} { return 0 }
-  if {[$master getName] eq $::tie(1)} { return 1 }
-  return ""
-}
-
 set replaced 0
 for {set pass 0} {$pass < 8} {incr pass} {
   set found {}
@@ -28,8 +19,16 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
     if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} continue
-    set value [tie_value $input]
-    if {$value eq ""} continue
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [[[$driver getInst] getMaster] getName]
+    if {$source eq $tie(0)} {
+      set value 0
+    } elseif {$source eq $tie(1)} {
+      set value 1
+    } else {
+      continue
+    }
     lappend found [list $inst $output [expr {$kind eq "INV" ? 1 - $value : $value}]]
   }
   if {[llength $found] == 0} break
