@@ -114,7 +114,11 @@ The sign-off run (``signoff_tile_6``, not recorded) gave::
 
 The two failures are bookkeeping: the deck has no M4 marker left, so its row
 in ``signoff/pending`` must go, and the recorded figures are those of
-``signoff_tile_5`` until a recorded run replaces them.
+``signoff_tile_5`` until a recorded run replaces them. With the row removed
+and the other rows carrying this run's figures, the recorded run
+(``signoff run signoff/qr_tile.toml --record``, ``signoff_tile_7``) gave::
+
+  SIGNOFF OPEN qr_tile (not signed off): 24 passed; open: routing, ir, lvs, electrical
 
 ============================  ==================  ==================
 figure                        route_3 (tile_5)    route_4 (tile_6)
