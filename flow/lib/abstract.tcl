@@ -32,7 +32,7 @@ if {$tree} {
 if {$tree} {
   set handle [open $views/$::env(DESIGN_NAME)_$corner.insertion w]
   puts $handle "# mean clock arrival at the registers, ps, $corner corner, written by flow/lib/abstract.tcl"
-  foreach clock [lsort [get_full_name [all_clocks]]] {
+  foreach clock [lsort [lmap object [all_clocks] { get_full_name $object }]] {
     if {[get_property [get_clocks $clock] is_virtual]} continue
     puts $handle "$clock [format %.1f [mean_clock_arrival $clock]]"
   }
