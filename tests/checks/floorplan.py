@@ -201,7 +201,7 @@ logic_cells = [
     and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")
     and not inst.getMaster().getType().startswith("ENDCAP")
 ]
-placed_cells = [inst for inst in cells if inst.getPlacementStatus() != "NONE"]
+placed_cells = [inst for inst in cells if inst.getPlacementStatus() not in ("NONE", "UNPLACED")]
 unplaced = len(cells) - len(placed_cells)
 stage = "floorplan" if len(placed_cells) < len(logic_cells) / 2 else "placement"
 
@@ -248,7 +248,7 @@ if halo_x is not None:
     if halo_x <= 0 or halo_y <= 0:
         problems.append("the config gives no macro halo")
     for inst, box, keepout in keepouts:
-        if inst.getPlacementStatus() == "NONE":
+        if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
             problems.append(f"{inst.getName()} is not placed")
             continue
         rows = [row for row in block.getRows() if overlap(box_tuple(row.getBBox()), keepout)]
@@ -561,7 +561,7 @@ if block_name == "turriff_qr":
         inside = []
         outside = []
         for inst in logic_cells:
-            if inst.getPlacementStatus() == "NONE":
+            if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
                 continue
             middle = (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2
             (inside if middle < strip_top else outside).append(inst)

@@ -81,7 +81,7 @@ for name in sparse pin_north pin_layer pin_m7 halo_row halo_cell macro_r0 macro_
   convert "qr_tile_$name"
 done
 convert qr_tile_macro_offgrid --grid 2
-for name in base pin_east stream_west pin_order wide_channel third_row mixed_chain wrong_tile; do
+for name in base pin_east stream_west pin_order wide_channel third_row mixed_chain wrong_tile open_channels; do
   convert "turriff_qr_$name" --lef "$cases/qr_tile_standin.lef"
 done
 rm -rf "$out/withdrawn_odb"
@@ -119,6 +119,8 @@ expect_pass turriff_qr_base floorplan turriff_qr "$out/turriff_qr_base.odb" "$to
 expect_fail turriff_qr_pin_east pin_sides floorplan turriff_qr "$out/turriff_qr_pin_east.odb" "$top_config"
 expect_fail turriff_qr_stream_west pin_sides floorplan turriff_qr "$out/turriff_qr_stream_west.odb" "$top_config"
 expect_fail turriff_qr_pin_order pin_order floorplan turriff_qr "$out/turriff_qr_pin_order.odb" "$top_config"
+expect_fail turriff_qr_pin_list south_pins floorplan turriff_qr "$out/turriff_qr_pin_order.odb" "$top_config"
+expect_fail turriff_qr_open_channels channel_blockage floorplan turriff_qr "$out/turriff_qr_open_channels.odb" "$top_config"
 expect_fail turriff_qr_wide_channel tile_channels floorplan turriff_qr "$out/turriff_qr_wide_channel.odb" "$top_config"
 expect_fail turriff_qr_third_row tile_rows floorplan turriff_qr "$out/turriff_qr_third_row.odb" "$top_config"
 expect_fail turriff_qr_mixed_chain scan_domains floorplan turriff_qr "$out/turriff_qr_mixed_chain.odb" "$top_config"

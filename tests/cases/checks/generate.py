@@ -18,7 +18,7 @@ MACRO_HEIGHT = 42000
 TOP_DIE = (0, 0, 632880, 315900)
 TOP_CORE = (1080, 1080, 631800, 314820)
 TILE_WIDTH = 147960
-TILE_HEIGHT = 141480
+TILE_HEIGHT = 136350
 
 ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 
@@ -44,6 +44,7 @@ class Design:
         self.components = []
         self.pins = []
         self.nets = {}
+        self.blockages = []
 
     def row(self, x_low, x_high, y):
         x_low = snap_up(x_low, self.die[0] + 1080, SITE_WIDTH)
@@ -52,6 +53,9 @@ class Design:
 
     def place(self, name, master, x, y, orient="R0", fixed=False):
         self.components.append((name, master, x, y, orient, fixed))
+
+    def blockage(self, box, density):
+        self.blockages.append((box, density))
 
     def pin(self, name, direction, layer, x, y, side):
         self.pins.append((name, direction, layer, x, y, side))
@@ -68,9 +72,17 @@ class Design:
             lines.append(f"ROW ROW_{index} asap7sc7p5t {x} {y} {orient} DO {sites} BY 1 STEP {SITE_WIDTH} 0 ;")
         lines.append(f"COMPONENTS {len(self.components)} ;")
         for name, master, x, y, orient, fixed in self.components:
+            if x is None:
+                lines.append(f"- {name} {master} + UNPLACED ;")
+                continue
             status = "FIXED" if fixed else "PLACED"
             lines.append(f"- {name} {master} + {status} ( {x} {y} ) {ORIENT[orient]} ;")
         lines.append("END COMPONENTS")
+        if self.blockages:
+            lines.append(f"BLOCKAGES {len(self.blockages)} ;")
+            for box, density in self.blockages:
+                lines.append("- PLACEMENT + PARTIAL {} RECT ( {} {} ) ( {} {} ) ;".format(density, *box))
+            lines.append("END BLOCKAGES")
         lines.append(f"PINS {len(self.pins)} ;")
         for name, direction, layer, x, y, side in self.pins:
             if side in ("south", "north"):
@@ -213,11 +225,11 @@ def top(variant=""):
     design = Design("turriff_qr", TOP_DIE)
     core_left, core_bottom, core_right, core_top = TOP_CORE
 
-    # tiles in two rows of four over an 18 um strip
+    # tiles in two rows of four over a 25.92 um strip, at the floorplan stage
     for number in range(8):
         column, row = number // 2, number % 2
         x = round((5400 + column * (TILE_WIDTH + 10800)) / 192) * 192
-        y = round((18000 + row * (TILE_HEIGHT + 10800)) / 192) * 192
+        y = round((25920 + row * (TILE_HEIGHT + 10800)) / 192) * 192
         if variant == "wide_channel" and column == 3:
             x += 1500
         if variant == "third_row" and number == 7:
@@ -225,6 +237,8 @@ def top(variant=""):
         design.place(f"u_tile{number}", "qr_tile", x, y, "R0", True)
     design.row(core_left, core_right, core_bottom)
     design.row(core_left, core_right, core_top - ROW_HEIGHT)
+    if variant != "open_channels":
+        design.blockage((core_left, 25920 - 1080, core_right, core_top), 15)
 
     # top chains: two on clk, one on axi_aclk
     own = {16: "clk", 17: "clk", 18: "axi_aclk"}
@@ -233,7 +247,7 @@ def top(variant=""):
         flops[index] = []
         for number in range(2):
             name = f"u_scan/q{index}_{number}"
-            design.place(name, "SDFHx1_ASAP7_75t_R", 40000 + (index - 16) * 4320 + number * 2160, core_bottom, "R0")
+            design.place(name, "SDFHx1_ASAP7_75t_R", None, None)
             flops[index].append(name)
             domain = clock
             if variant == "mixed_chain" and index == 18 and number == 1:
@@ -270,6 +284,12 @@ def top(variant=""):
         west.append(south.pop(64))
     for number, (name, direction) in enumerate(south):
         design.pin(name, direction, "M5", 10020 + number * 960, 0, "south")
+    if not variant:
+        lines = ["# written by tests/cases/checks/generate.py in the format of flow/turriff_qr/south_pins.py",
+                 "order pin layer x y"]
+        lines += [f"{number} {name} M5 {(10020 + number * 960) / DBU:.3f} 0.200"
+                  for number, (name, _) in enumerate(south)]
+        write("south_pins.txt", "\n".join(lines) + "\n")
     for number, (name, direction) in enumerate(west):
         side, x = "west", 0
         if variant == "pin_east" and name == "irq":
@@ -311,7 +331,7 @@ for variant in ("", "pin_north", "pin_layer", "pin_m7", "halo_row", "halo_cell",
     write(f"qr_tile_{variant or 'sparse'}.def", tile(variant))
 write("qr_tile_standin.lef", stand_in_tile())
 for variant in ("", "pin_east", "stream_west", "pin_order", "wide_channel", "third_row",
-                "mixed_chain", "wrong_tile"):
+                "mixed_chain", "wrong_tile", "open_channels"):
     write(f"turriff_qr_{variant or 'base'}.def", top(variant))
 
 # netlists
