@@ -3,18 +3,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-# clock balance between the core tree, the tiles and axi_aclk
-# The tree builder leaves the axi_aclk tree about 900 ps ahead of the core
-# tree, and the tiles' registers ahead of the top's by the part of their
-# insertion delay that it does not count. Buffers go in ahead of each tile's
-# clock pin until the tile's registers are clocked within 15 ps of the mean of
-# the top's registers that it exchanges data with, and at the root of
-# axi_aclk until its mean arrival is within 15 ps of the top's registers. The
-# top's register tree spreads over about 300 ps at the fast corner, and the
-# registers next to a tile are not at its mean. The chains lose more of their
-# delay at the fast corner than the wire-heavy core tree, so they are balanced
-# where hold binds, and setup at the slow corner takes the rest.
-set corner fast
+# balance of the leaf trees, the tiles and axi_aclk
+# Each group is balanced at the slow corner by buffers at its root until it is
+# within 15 ps of its target. Setup binds there, and the routed top of the
+# previous tree (signoff_top_2) had its worst hold there too.
+set corner slow
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
 # mean arrival at a tile's own registers, written with its views at that corner
@@ -41,11 +34,14 @@ proc delay_stage {block master net loads name} {
   set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach load $loads {
     $load disconnect
     $load connect $output
   }
   [$buffer findITerm A] connect $net
+  $net setDoNotTouch $kept
   [$buffer findITerm Y] connect $output
   lassign [[lindex $loads 0] getAvgXY] found x y
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -53,12 +49,15 @@ proc delay_stage {block master net loads name} {
   return $output
 }
 
-set target [mean_clock_arrival clk $corner]
-
 # clock arrival at each register of the top, by instance (database name)
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set arrival {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+dict for {pin corners} [dict get $latencies clk] {
   dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get $corners $corner]]
+}
+set axi_registers {}
+dict for {pin corners} [dict get $latencies axi_aclk] {
+  lappend axi_registers [[sta::sta_to_db_inst [$pin instance]] getName]
 }
 
 # mean arrival at the top's registers that send to a tile or take from it,
@@ -86,27 +85,28 @@ proc walk_registers {iterm forward arrival depth seen_name} {
   }
   return $found
 }
-proc neighbour_arrival {tile arrival} {
+proc neighbour_arrival {label names arrival} {
   set times {}
   set seen {}
-  foreach iterm [[[ord::get_db_block] findInst $tile] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "clk"} continue
-    if {[$iterm isOutputSignal]} {
-      lappend times {*}[walk_registers $iterm 1 $arrival 8 seen]
-    } elseif {[$iterm isInputSignal]} {
-      lappend times {*}[walk_registers $iterm 0 $arrival 8 seen]
+  foreach name $names {
+    dict set seen $name 1
+  }
+  foreach name $names {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk CLK}} continue
+      if {[$iterm isOutputSignal]} {
+        lappend times {*}[walk_registers $iterm 1 $arrival 8 seen]
+      } elseif {[$iterm isInputSignal]} {
+        lappend times {*}[walk_registers $iterm 0 $arrival 8 seen]
+      }
     }
   }
-  if {![llength $times]} { utl::error FLW 9089 "$tile exchanges data with no register of the top" }
+  if {![llength $times]} { utl::error FLW 9089 "$label exchanges data with no register of clk" }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  utl::info FLW 9090 "$tile: [llength $times] registers of the top next to it, mean arrival [format %.1f $mean] ps"
+  utl::info FLW 9090 "$label: [llength $times] registers of clk next to it, mean arrival [format %.1f $mean] ps"
   return $mean
 }
 
-set tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "qr_tile"} { lappend tiles [$inst getName] }
-}
 
 # A group's buffers go in a few at a time, as many as the delay of the last
 # ones says it still needs, at most four a round, since one buffer's delay
@@ -135,17 +135,124 @@ proc balance {label behind_script insert_script} {
   return $added
 }
 
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "qr_tile"} { lappend tiles [$inst getName] }
+}
+
+# leaf trees
+# The tree builder gives the leaf trees and the distributor's gated trees
+# different depths, and the stream port registers hang on all of them.
+proc tree_registers {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { set names [dict merge $names [tree_registers $output]] }
+    } else {
+      dict set names [$inst getName] 1
+    }
+  }
+  return $names
+}
+proc tree_arrivals {tree_names corner} {
+  set owner {}
+  dict for {label names} $tree_names {
+    foreach name [dict keys $names] { dict set owner $name $label }
+  }
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $owner $name]} {
+      dict lappend sums [dict get $owner $name] [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  return [dict map {label times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+set trees {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clock_leaf_* [$inst getName]] || [string match clock_channel_* [$inst getName]]} {
+    dict set trees [$inst getName] [[$inst findITerm Y] getNet]
+  } elseif {[string match ICG* $master]} {
+    dict set trees [$inst getName] [[$inst findITerm GCLK] getNet]
+  }
+}
+set tree_names {}
+dict for {label net} $trees {
+  dict set tree_names $label [tree_registers $net]
+}
+
+# Every tree is delayed to the mean arrival at the tiles' registers (pin
+# arrival plus recorded insertion delay), because the tiles exchange data with
+# every part of the strip and cannot be advanced. All trees are balanced in
+# the same rounds, because each round times the whole design.
+set tile_sum 0.0
+foreach name $tiles {
+  set tile_sum [expr {$tile_sum + [pin_arrival $name/clk $corner] + $tile_insertion}]
+}
+set means [tree_arrivals $tree_names $corner]
+set target [expr {$tile_sum / [llength $tiles]}]
+utl::info FLW 9092 "tiles' registers at [format %.1f $target] ps, leaf trees from [format %.1f [tcl::mathfunc::min {*}[dict values $means]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $means]]] ps"
+set steps [dict map {label mean} $means { expr {25.0} }]
 set added 0
+set counts {}
+for {set round 0} {$round < 8} {incr round} {
+  set inserted 0
+  dict for {label net} $trees {
+    set behind [expr {$target - [dict get $means $label]}]
+    if {$behind < 15} continue
+    set count [expr {max(1, min(4, int($behind / max([dict get $steps $label], 10.0))))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      set net [delay_stage $block $buffer_master $net $loads leaf_clock_delay_$added]
+      incr added
+    }
+    dict set trees $label $net
+    dict set counts $label $count
+    incr inserted
+  }
+  if {!$inserted} break
+  estimate_parasitics -placement
+  set now [tree_arrivals $tree_names $corner]
+  dict for {label mean} $now {
+    if {[dict exists $counts $label]} {
+      dict set steps $label [expr {max(5.0, ([dict get $now $label] - [dict get $means $label]) / [dict get $counts $label])}]
+    }
+  }
+  set means $now
+  set counts {}
+  utl::info FLW 9093 "round $round: $inserted trees delayed, earliest [format %.1f [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}]] ps ahead"
+}
+utl::info FLW 9094 "$added delay buffers at the roots of the leaf trees"
+
+set arrival {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get $corners $corner]]
+}
+set added 0
+
+# Each tile's pin comes straight from its tap, and the strip registers a
+# leaf tree later. Buffers go in ahead of a tile's pin only where its
+# registers are clocked ahead of the top's registers that it exchanges data
+# with.
 foreach name [lsort $tiles] {
   set pin [[$block findInst $name] findITerm clk]
-  set near [neighbour_arrival $name $arrival]
+  set near [neighbour_arrival $name [list $name] $arrival]
   incr added [balance $name {expr {$near - [pin_arrival $name/clk $corner] - $tile_insertion}} {
     delay_stage $block $buffer_master [$pin getNet] [list $pin] ${name}_clock_delay_$stage
   }]
 }
 
+# axi_aclk meets the core at the first tap's registers.
+set crossing [neighbour_arrival axi_aclk $axi_registers $arrival]
 set root [[$block findBTerm axi_aclk] getNet]
-incr added [balance axi_aclk {expr {$target - [mean_clock_arrival axi_aclk $corner]}} {
+incr added [balance axi_aclk {expr {$crossing - [mean_clock_arrival axi_aclk $corner]}} {
   delay_stage $block $buffer_master $root [$root getITerms] axi_aclk_delay_$stage
 }]
 utl::info FLW 9084 "$added clock delay buffers"
@@ -156,5 +263,21 @@ detailed_placement
 # read again before timing repair.
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
+
+# slew and capacitance
+# Routed wires came out longer than the placement's estimate, and 149 pins
+# ended over the slew limit at SS, so the repair keeps a margin of 20%.
+repair_design -slew_margin 20 -cap_margin 10
+estimate_parasitics -placement
+
+# setup and hold at both corners
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+foreach corner {slow fast} {
+  utl::info FLW 9091 "$corner: mean arrival clk [format %.1f [mean_clock_arrival clk $corner]] ps, axi_aclk [format %.1f [mean_clock_arrival axi_aclk $corner]] ps"
+}

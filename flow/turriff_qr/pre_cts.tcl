@@ -1,6 +1,231 @@
-source [file join [file dirname [info script]] .. lib pre_cts.tcl]
+# The platform estimates clock wires at 51 ohm/um. The trunk runs on M6 and
+# M7 at double width and the leaves mostly on M6 and M7, so M6 (12 ohm/um)
+# stands for them.
+set_wire_rc -clock -layer M6
 
-# The platform estimates clock wires at 51 ohm/um, which drives the tree
-# builder to long buffer chains across the die. The top's clock runs on M4 to
-# M7, and M5 (19 ohm/um) stands for them.
-set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set clock_port [$block findBTerm clk]
+set clock_root [$clock_port getNet]
+
+# tile columns, west to east
+set tile_pins {}
+set registers {}
+set gates {}
+foreach iterm [$clock_root getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend tile_pins [list $x $y $iterm]
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates $inst
+  } else {
+    lappend registers $iterm
+  }
+}
+if {![llength $tile_pins]} { utl::error FLW 9100 "no tile clock pin on [$clock_root getName]" }
+set tile_width [[[[lindex $tile_pins 0 2] getInst] getMaster] getWidth]
+set columns {}
+foreach entry [lsort -integer -index 0 $tile_pins] {
+  lassign $entry x y iterm
+  if {[llength $columns] && $x - [lindex $columns end 0] < $tile_width / 2} {
+    lset columns end 2 [concat [lindex $columns end 2] [list $iterm]]
+    lset columns end 1 [expr {min([lindex $columns end 1], $y)}]
+  } else {
+    lappend columns [list $x $y [list $iterm]]
+  }
+}
+utl::info FLW 9101 "[llength $columns] tile columns, [llength $registers] registers and [llength $gates] clock gates on [$clock_root getName]"
+
+# strip below the near row
+set core [$block getCoreArea]
+set strip_top [tcl::mathfunc::min {*}[lmap column $columns {lindex $column 1}]]
+set trunk_y [expr {([$core yMin] + $strip_top) / 2}]
+utl::info FLW 9102 "clock trunk at y [format %.2f [expr {double($trunk_y) / $dbu}]] um, strip [format %.2f [expr {double($strip_top - [$core yMin]) / $dbu}]] um high"
+
+# trunk buffers
+# Trunk cells are fixed and kept from the resizer and the tree builder, which
+# would otherwise buffer the long trunk wires again or move the taps.
+set trunk_cells {}
+set trunk_nets {}
+proc trunk_buffer {name x input} {
+  upvar 1 block block trunk_master master trunk_y y trunk_cells cells trunk_nets nets
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend cells $inst
+  lappend nets $output
+  return $output
+}
+
+# A node of the trunk stands midway between the outermost taps below it and
+# drives the two halves, so every tap is the same wire length from the middle
+# of the strip.
+proc trunk_branch {net taps} {
+  upvar 1 block block trunk_master trunk_master trunk_y trunk_y trunk_cells trunk_cells trunk_nets trunk_nets
+  if {[llength $taps] == 1} {
+    return [list [lindex $taps 0 0] $net]
+  }
+  set x [expr {([lindex $taps 0 1] + [lindex $taps end 1]) / 2}]
+  set output [trunk_buffer clock_trunk_[lindex $taps 0 0]_[lindex $taps end 0] $x $net]
+  set half [expr {[llength $taps] / 2}]
+  return [concat [trunk_branch $output [lrange $taps 0 $half-1]] [trunk_branch $output [lrange $taps $half end]]]
+}
+
+# feed from the pin to the middle, repeated every 120 um at most
+set taps {}
+set index 0
+foreach column $columns {
+  lappend taps [list $index [lindex $column 0]]
+  incr index
+}
+set middle [expr {([lindex $taps 0 1] + [lindex $taps end 1]) / 2}]
+set feed_x [expr {[$core xMin] + [$trunk_master getWidth]}]
+set stages [expr {int(ceil(double($middle - $feed_x) / (120 * $dbu)))}]
+set net $clock_root
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set net [trunk_buffer clock_feed_$stage [expr {$feed_x + ($middle - $feed_x) * $stage / $stages}] $net]
+}
+set tap_nets [trunk_branch $net $taps]
+
+# loads of each tap
+# A column's tap lies under its tiles' clock pins, on the net of the branch
+# above it. Every tile pin has a driver of its own beside it, in the strip for
+# the near row and in the channel between the rows for the far row, so the far
+# row's 150 um wire ends on a buffer input rather than on the pin's 17.5 fF.
+# The column's strip registers hang on a leaf buffer beside the tap, and the
+# tree builder builds the leaves below it.
+set leaf_nets {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set channel_leaves {}
+dict for {index tap_net} $tap_nets {
+  set feed $tap_net
+  foreach iterm [lindex $columns $index 2] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set tile [[$iterm getInst] getName]
+    if {$pin_y - $strip_top < $tile_width / 2} {
+      set driver_y $trunk_y
+    } else {
+      set driver_y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height - 8) * $row_height}]
+    }
+    set driver [odb::dbInst_create $block $trunk_master clock_tile_$tile]
+    $driver setLocation [expr {$pin_x - [$trunk_master getWidth] / 2}] $driver_y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $feed
+    set driver_net [odb::dbNet_create $block clock_tile_${tile}_net]
+    $driver_net setSigType CLOCK
+    [$driver findITerm Y] connect $driver_net
+    $iterm disconnect
+    $iterm connect $driver_net
+    lappend trunk_cells $driver
+    lappend trunk_nets $driver_net
+    if {$driver_y != $trunk_y} {
+      dict set channel_leaves $index [list $feed [expr {$pin_x + [$trunk_master getWidth] / 2}] $driver_y]
+    }
+  }
+  set x [lindex $taps $index 1]
+  set leaf [odb::dbInst_create $block $trunk_master clock_leaf_$index]
+  $leaf setLocation [expr {int($x) + [$trunk_master getWidth] / 2}] [expr {int($trunk_y)}]
+  $leaf setPlacementStatus PLACED
+  [$leaf findITerm A] connect $feed
+  set leaf_net [odb::dbNet_create $block clock_leaf_${index}_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  lappend trunk_cells $leaf
+  lappend leaf_nets $leaf_net
+}
+
+# Registers and gates go to the column whose middle is nearest, since the
+# taps stand at the tiles' clock pins on the west side of each column.
+proc nearest_tap {x taps} {
+  upvar 1 tile_width width
+  set best 0
+  foreach tap $taps {
+    lassign $tap index tap_x
+    if {abs($tap_x + $width / 2 - $x) < abs([lindex $taps $best 1] + $width / 2 - $x)} { set best $index }
+  }
+  return $best
+}
+
+# Registers placed in the channel below the far row, next to the far tile's
+# pins, take a leaf buffer of their own beside the far tile's driver, to avoid
+# a 150 um wire from the strip in the middle of a leaf tree.
+set tile_height [[[[lindex $tile_pins 0 2] getInst] getMaster] getHeight]
+set channel_nets {}
+foreach iterm $registers {
+  lassign [$iterm getAvgXY] found x y
+  set index [nearest_tap $x $taps]
+  set net [lindex $leaf_nets $index]
+  if {$y > $strip_top + $tile_height / 2 && [dict exists $channel_leaves $index]} {
+    if {![dict exists $channel_nets $index]} {
+      lassign [dict get $channel_leaves $index] feed leaf_x leaf_y
+      set leaf [odb::dbInst_create $block $trunk_master clock_channel_$index]
+      $leaf setLocation [expr {int($leaf_x)}] [expr {int($leaf_y)}]
+      $leaf setPlacementStatus PLACED
+      [$leaf findITerm A] connect $feed
+      set channel_net [odb::dbNet_create $block clock_channel_${index}_net]
+      $channel_net setSigType CLOCK
+      [$leaf findITerm Y] connect $channel_net
+      lappend trunk_cells $leaf
+      lappend leaf_nets $channel_net
+      dict set channel_nets $index $channel_net
+    }
+    set net [dict get $channel_nets $index]
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+utl::info FLW 9104 "[dict size $channel_nets] leaf buffers in the channel below the far row"
+
+# Each clock gate of the distributor moves to the tap of the column whose
+# registers it clocks, and takes the tap's net.
+foreach gate $gates {
+  set sum 0
+  set count 0
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found x y
+        incr sum $x
+        incr count
+      }
+    }
+  }
+  set index [nearest_tap [expr {$sum / max($count, 1)}] $taps]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [dict get $tap_nets $index]
+  $gate setLocation [expr {int([lindex $taps $index 1]) - [$trunk_master getWidth] * 3 / 2 - [[$gate getMaster] getWidth]}] [expr {int($trunk_y)}]
+  $gate setPlacementStatus PLACED
+}
+utl::info FLW 9103 "[llength $trunk_cells] trunk and leaf buffers, [llength $gates] clock gates at their taps"
+
+detailed_placement
+foreach inst [concat $trunk_cells $gates] {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+# trunk wires
+# Double width and spacing halve the resistance of the trunk and keep
+# neighbours' coupling off it.
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+foreach net $trunk_nets {
+  $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+  $net setDoNotTouch 1
+}
+
+# leaves only
+set roots {}
+foreach net $leaf_nets { lappend roots [$net getName] }
+foreach gate $gates { lappend roots [[[$gate findITerm GCLK] getNet] getName] }
+lappend roots [[[$block findBTerm axi_aclk] getNet] getName]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $roots]]
