@@ -684,17 +684,56 @@ The SRAMs then see the register tree's latency, where the tree builder would
 have put them on a macro tree of their own, clocked well before the registers
 that read them.
 
-The top's tree builder takes the tiles' insertion delay from their timing
-views and estimates clock wires as M5, and the top's clock nets are routed on
-M5 to M7. After the tree, buffers are put ahead of each tile's clock pin until
-the tile's registers are clocked, at FF, within 15 ps of the mean arrival at
-the top's registers that send to the tile or take from it. A tile's registers
-count as its pin's arrival plus the mean arrival at the tile's own registers,
-which the tile's views record beside each Liberty file
-(``qr_tile_<corner>.insertion``); the view's own clock tree paths run to the
-SRAMs as well, whose buffers are the latest. Buffers at the root of
-``axi_aclk`` bring its mean arrival at FF within 15 ps of the mean arrival at
-the top's ``clk`` registers, because every AXI register that reads or writes
-the core crosses between the two. Hold binds at FF, where the buffer chains
-lose more of their delay than the wire-heavy core tree, and setup at SS takes
-what is left.
+The top's core clock is a trunk of placed clock buffers (``BUFx24``) in the
+south strip. From the west pin a feed runs along the strip to its middle,
+repeated every 120 um at most, and from there the trunk splits in two and
+again in two. Each column's tap lies on the last branch's net directly under
+the clock pins of the column's tiles, which stand 4 um inside each tile's west
+edge, and every tap is the same wire length from the middle of the strip. The
+trunk's nets and the tile pins' nets are routed on M6 and M7 with a
+non-default rule of twice the width and twice the spacing. The trunk's cells
+are fixed and kept from the resizer and the tree builder.
+
+=================================  ===========================================
+tap load                           clock path
+=================================  ===========================================
+tile clock pin                     a driver of its own beside the pin, in the
+                                   strip for the near row and in the channel
+                                   between the rows for the far row
+distributor clock gates            the tap, each gate placed beside it
+strip registers                    a leaf buffer beside the tap, then a leaf
+                                   tree
+registers in the channel below     a leaf buffer beside the far tile's
+the far row                        driver, then a leaf tree
+=================================  ===========================================
+
+Registers and gates belong to the column whose middle is nearest them. The
+far tile's driver keeps the 150 um wire up to the far row off the tile pin's
+17.5 fF, so the far row is clocked about 30 ps after the near row rather than
+100 ps (placement estimates at SS, run ``turriff_qr_clock_2``). The tree builder builds only the leaf trees below the leaf buffers
+and the clock gates, and ``axi_aclk`` from its pin.
+
+A tile's registers stand the tile's recorded insertion delay
+(``qr_tile_<corner>.insertion``) behind its pin, which is more than a leaf
+tree takes below the tap. After the tree, each group below is therefore
+balanced at SS by buffers at its root until it is within 15 ps of its target.
+
+=========================  ===================================================
+group                      target
+=========================  ===================================================
+each leaf and gated tree   the mean arrival at the tiles' registers, pin
+                           arrival plus insertion delay
+each tile                  the mean arrival at the top's registers that send
+                           to it or take from it, less its insertion delay
+``axi_aclk``               the mean arrival at the ``clk`` registers that
+                           exchange data with the AXI registers
+=========================  ===================================================
+
+Groups are only delayed, never advanced, so a tree that the tree builder made
+later than the target keeps its offset, which the top's hold repair covers.
+Port budgets count from the mean arrival at each clock's registers, so the
+tree's latency is given to integration with the top's timing views, and only
+the spread among the port registers enters the budgets. Every input's
+minimum delay is 0 ps, so a port register clocked later than the mean needs
+hold delay at its input. The port registers of each interface must therefore
+stand within 50 ps of each other at every corner.
