@@ -707,7 +707,10 @@ registers in the channel below     a leaf buffer beside the far tile's
 the far row                        driver, then a leaf tree
 =================================  ===========================================
 
-Registers and gates belong to the column whose middle is nearest them. The
+Registers and gates belong to the column whose middle is nearest them. A
+distributor gate with registers in the channel below the far row gets a copy
+beside the far tile's driver, with the same enable and test inputs, and the
+copy clocks those registers. The
 far tile's driver keeps the 150 um wire up to the far row off the tile pin's
 17.5 fF, so the far row is clocked about 30 ps after the near row rather than
 100 ps (placement estimates at SS, run ``turriff_qr_clock_2``). The tree builder builds only the leaf trees below the leaf buffers

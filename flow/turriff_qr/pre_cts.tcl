@@ -187,6 +187,7 @@ utl::info FLW 9104 "[dict size $channel_nets] leaf buffers in the channel below 
 
 # Each clock gate of the distributor moves to the tap of the column whose
 # registers it clocks, and takes the tap's net.
+set gate_columns {}
 foreach gate $gates {
   set sum 0
   set count 0
@@ -201,15 +202,59 @@ foreach gate $gates {
     }
   }
   set index [nearest_tap [expr {$sum / max($count, 1)}] $taps]
+  dict set gate_columns [$gate getName] $index
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect [dict get $tap_nets $index]
   $gate setLocation [expr {int([lindex $taps $index 1]) - [$trunk_master getWidth] * 3 / 2 - [[$gate getMaster] getWidth]}] [expr {int($trunk_y)}]
   $gate setPlacementStatus PLACED
 }
+
+# A gate whose registers stand partly in the channel below the far row gets a
+# copy beside the far tile's driver for those registers. With both groups on
+# one gate, the middle of its registers fell inside a tile, the tree builder
+# put its first buffer in the channel, and the gate drove 150 um of wire
+# (350 ps at SS).
+set copies {}
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set index [dict get $gate_columns [$gate getName]]
+  if {![dict exists $channel_leaves $index]} continue
+  set far {}
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] found x y
+    if {$y > $strip_top + $tile_height / 2} { lappend far $load }
+  }
+  if {![llength $far]} continue
+  lassign [dict get $channel_leaves $index] feed leaf_x leaf_y
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_channel]
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getMTerm] getName]
+    [$copy findITerm $name] connect [expr {$name eq "CLK" ? $feed : [$iterm getNet]}]
+  }
+  set copy_net [odb::dbNet_create $block [$output getName]_channel]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach load $far {
+    $load disconnect
+    $load connect $copy_net
+  }
+  $copy setLocation [expr {int($leaf_x) + [$trunk_master getWidth]}] [expr {int($leaf_y)}]
+  $copy setPlacementStatus PLACED
+  lappend copies $copy
+  utl::info FLW 9105 "[$gate getName]: [llength $far] registers in the channel on a copy of the gate"
+}
+set gates [concat $gates $copies]
 utl::info FLW 9103 "[llength $trunk_cells] trunk and leaf buffers, [llength $gates] clock gates at their taps"
 
 detailed_placement
-foreach inst [concat $trunk_cells $gates] {
+# The gates are fixed but left to the resizer, which must buffer their
+# enables once a copy stands in the channel.
+foreach inst $gates {
+  $inst setPlacementStatus FIRM
+}
+foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
 }
