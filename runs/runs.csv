@@ -15,3 +15,4 @@ qr_tile_route_3,qr_tile,routed and signed off (6_final; ECO of 852 Vt swaps),4.5
 turriff_qr_cts_3,turriff_qr,global route (5_1) on the tile's clock-tree views; stopped for the routed views,-76.7,-15143.1,,-123.7 (global route),0 (global route),not routed,,191411,,82731,,2026-12-23,a379297
 turriff_qr_cts_4,turriff_qr,routed and signed off (6_final; 0 router violations; ECO of 1978 Vt swaps),-17.1,-69.3,-142.9,-99.6,0 (global route),0 router; 61847 deck,8692,191411,89.0,70197,2.2,2026-12-23,05104a3
 qr_tile_route_4,qr_tile,routed and signed off (6_final; ECO of 203 Vt swaps),14.5,0.0,34.7,9.9,,7 router (2 shorts); 0 deck,3949,19565,56.5,31118,0.6,2026-12-23,8498c5d
+turriff_qr_route_2,turriff_qr,routed and signed off (6_final; 0 router violations; ECO of 1417 Vt swaps),1.0,0.0,-73.5,-100.1,0 (global route),0 router; 2 deck,8734,194990,54.1,71302,0.9,2026-12-23,74cc6d9

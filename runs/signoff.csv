@@ -15,15 +15,15 @@ qr_tile,timed_endpoints,11838
 qr_tile,wire_length_um,284703
 turriff_qr,bench_column_loop_cycles,53
 turriff_qr,bench_trailing_cycles,33509
-turriff_qr,cell_area_um2,8691.52
-turriff_qr,core_area_um2,191411
-turriff_qr,die_area_um2,193433
+turriff_qr,cell_area_um2,8733.57
+turriff_qr,core_area_um2,194987
+turriff_qr,die_area_um2,197022
 turriff_qr,excepted_endpoints,0
 turriff_qr,exceptions,2
-turriff_qr,hold_slack_ns,-0.142925
+turriff_qr,hold_slack_ns,-0.17577
 turriff_qr,period_ns,1.176
-turriff_qr,power_mw,563.156
-turriff_qr,setup_slack_ns,-0.017148
-turriff_qr,synth_cells,52432
+turriff_qr,power_mw,562.611
+turriff_qr,setup_slack_ns,0.00097
+turriff_qr,synth_cells,52415
 turriff_qr,timed_endpoints,23812
-turriff_qr,wire_length_um,573008
+turriff_qr,wire_length_um,557332
