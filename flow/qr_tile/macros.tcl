@@ -25,8 +25,13 @@ set height [expr {[$master getHeight] / double($dbu)}]
 # The pins sit on M4 at the west edge in R0. Rows start on an M4 track, so
 # every pin lands on one.
 set pitch 0.048
+# The rows stand 0.576 um (12 M4 tracks) apart: abutting, the top read-data
+# pin of each south macro met the north macro's edge, and the router left M4
+# spacing violations and a short there (run qr_tile_route_4). The gap lies
+# inside both halos, so no cells go into it.
+set row_gap [expr {12 * $pitch}]
 set north_row [expr {floor(($core_top - $height) / $pitch) * $pitch}]
-set south_row [expr {$north_row - $height}]
+set south_row [expr {$north_row - $height - $row_gap}]
 
 # channel widths
 # A pair channel takes the pins of four macros, and every net of the north
