@@ -41,7 +41,11 @@ export CORE_AREA = 1.08 1.08 631.8 310.23
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/tiles.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# Rows stop one row short of the tiles' 1.08 um grid halo, where the strip's
+# M5 straps end. A rail on the halo's edge got no via to M5 and fed the
+# strip's top row along 0.018 um of M1 and M2 (24.2% VSS drop in
+# turriff_qr_route_2).
+export MACRO_ROWS_HALO_Y = 1.35
 export POST_FLOORPLAN_TCL = $(LIB_DIR_FLOW)/scan_swap.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -63,6 +67,13 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LIB_DIR_FLOW)/connect.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export SKIP_LAST_GASP = 0
+
+# Slew and load are repaired to 80% and 90% of their limits, since the
+# routed nets to the far row came out over their placement estimates (12 pins
+# over 320 ps in turriff_qr_route_2) and the top is not repaired after global
+# routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
