@@ -80,8 +80,8 @@ module turriff_qr_tb;
   logic s_axi_rready = 0;
   wire irq;
   logic scan_en = 0;
-  logic [18:0] scan_in = '0;
-  wire [18:0] scan_out;
+  logic [20:0] scan_in = '0;
+  wire [20:0] scan_out;
 
   turriff_qr dut (
     .clk(clk),

@@ -40,7 +40,8 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 # streams, core reset and the core chains
 set core_inputs [get_ports {mat_in_data* mat_in_valid res_out_ready rst_n scan_en}]
 set core_outputs [get_ports {mat_in_ready res_out_data* res_out_valid}]
-for {set chain 0} {$chain < 18} {incr chain} {
+for {set chain 0} {$chain < 21} {incr chain} {
+  if {$chain == 18} continue
   lappend core_inputs {*}[get_ports [format {scan_in[%d]} $chain]]
   lappend core_outputs {*}[get_ports [format {scan_out[%d]} $chain]]
 }

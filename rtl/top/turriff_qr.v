@@ -31,8 +31,8 @@ module turriff_qr (
   output         irq,
 
   input          scan_en,
-  input  [18:0]  scan_in,
-  output [18:0]  scan_out
+  input  [20:0]  scan_in,
+  output [20:0]  scan_out
 );
 
   // resets
@@ -538,6 +538,6 @@ module turriff_qr (
   );
 
   // top chains, stitched by the flow
-  assign scan_out[18:16] = 3'b000;
+  assign scan_out[20:16] = 5'b00000;
 
 endmodule

@@ -51,8 +51,8 @@ module reset_x_tb;
 
   // scan_in is unused in func, so it stays unknown
   reg scan_en = 1'b0;
-  reg [18:0] scan_in = {19{1'bx}};
-  wire [18:0] scan_out;
+  reg [20:0] scan_in = {21{1'bx}};
+  wire [20:0] scan_out;
 
   turriff_qr dut (
     .clk(clk),
@@ -159,7 +159,7 @@ module reset_x_tb;
     if (core_checked) begin
       check(0, "mat_in_ready", ^mat_in_ready === 1'bx, "clk");
       check(1, "res_out_valid", ^res_out_valid === 1'bx, "clk");
-      check(2, "scan_out[17:0]", ^scan_out[17:0] === 1'bx, "clk");
+      check(2, "scan_out clk", ^{scan_out[20:19], scan_out[17:0]} === 1'bx, "clk");
       if (res_out_valid === 1'b1)
         check(3, "res_out_data", ^res_out_data === 1'bx, "clk");
     end

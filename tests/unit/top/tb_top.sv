@@ -42,7 +42,7 @@ module tb_top;
   wire         rvalid;
   reg          rready = 0;
   wire         irq;
-  wire [18:0]  scan_out;
+  wire [20:0]  scan_out;
 
   turriff_qr dut (
     .clk(clk), .rst_n(rst_n), .axi_aclk(axi_aclk), .axi_aresetn(axi_aresetn),
@@ -53,7 +53,7 @@ module tb_top;
     .s_axi_bresp(bresp), .s_axi_bvalid(bvalid), .s_axi_bready(bready),
     .s_axi_araddr(araddr), .s_axi_arvalid(arvalid), .s_axi_arready(arready),
     .s_axi_rdata(rdata), .s_axi_rresp(rresp), .s_axi_rvalid(rvalid), .s_axi_rready(rready),
-    .irq(irq), .scan_en(1'b0), .scan_in(19'd0), .scan_out(scan_out)
+    .irq(irq), .scan_en(1'b0), .scan_in(21'd0), .scan_out(scan_out)
   );
 
   localparam CONTROL = 12'h000, ROWS = 12'h004, NBLK = 12'h008, IRQ_ENABLE = 12'h00C;
