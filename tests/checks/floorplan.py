@@ -17,7 +17,7 @@ TARGETS = {
     "turriff_qr": {
         "max_routing_layer": "M7",
         "tile": "qr_tile",
-        "chains": {"clk": 2, "axi_aclk": 1},
+        "chains": {"clk": 4, "axi_aclk": 1},
         "through_tiles": 16,
         "tile_channel": 12.0,
         "aspect": 2.0,

@@ -240,8 +240,8 @@ def top(variant=""):
     if variant != "open_channels":
         design.blockage((core_left, 25920 - 1080, core_right, core_top), 15)
 
-    # top chains: two on clk, one on axi_aclk
-    own = {16: "clk", 17: "clk", 18: "axi_aclk"}
+    # top chains: four on clk, one on axi_aclk
+    own = {16: "clk", 17: "clk", 18: "axi_aclk", 19: "clk", 20: "clk"}
     flops = {}
     for index, clock in own.items():
         flops[index] = []
@@ -278,8 +278,8 @@ def top(variant=""):
                     ("res_out_valid", "OUTPUT"), ("res_out_ready", "INPUT")]
     west = [("clk", "INPUT"), ("rst_n", "INPUT"), ("axi_aclk", "INPUT"), ("axi_aresetn", "INPUT"),
             ("s_axi_awaddr[0]", "INPUT"), ("s_axi_rdata[0]", "OUTPUT"), ("irq", "OUTPUT"), ("scan_en", "INPUT")]
-    west += [(f"scan_in[{index}]", "INPUT") for index in range(19)]
-    west += [(f"scan_out[{index}]", "OUTPUT") for index in range(19)]
+    west += [(f"scan_in[{index}]", "INPUT") for index in range(21)]
+    west += [(f"scan_out[{index}]", "OUTPUT") for index in range(21)]
     if variant == "stream_west":
         west.append(south.pop(64))
     for number, (name, direction) in enumerate(south):
@@ -316,7 +316,8 @@ TOP_SETTINGS = {
     "DESIGN_NAME": "turriff_qr", "PLATFORM": "asap7",
     "DIE_AREA": "0 0 632.88 315.9", "CORE_AREA": "1.08 1.08 631.8 314.82",
     "MACRO_ROWS_HALO_X": "1.08", "MACRO_ROWS_HALO_Y": "1.08",
-    "MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M7", "SCAN_CHAINS": "clk 16 clk 17 axi_aclk 18",
+    "MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M7",
+    "SCAN_CHAINS": "clk 16 clk 17 axi_aclk 18 clk 19 clk 20",
 }
 
 config("qr_tile.mk", TILE_SETTINGS)
@@ -324,7 +325,7 @@ config("qr_tile_m6.mk", dict(TILE_SETTINGS, MAX_ROUTING_LAYER="M6"))
 config("qr_tile_no_halo.mk", dict(TILE_SETTINGS, MACRO_ROWS_HALO_X="0", MACRO_ROWS_HALO_Y="0"))
 config("qr_tile_other_die.mk", dict(TILE_SETTINGS, DIE_AREA="0 0 140.4 133.38", CORE_AREA="1.08 1.08 139.32 132.3"))
 config("turriff_qr.mk", TOP_SETTINGS)
-config("turriff_qr_chains.mk", dict(TOP_SETTINGS, SCAN_CHAINS="clk 16 clk 17 clk 18"))
+config("turriff_qr_chains.mk", dict(TOP_SETTINGS, SCAN_CHAINS="clk 16 clk 17 axi_aclk 18"))
 
 for variant in ("", "pin_north", "pin_layer", "pin_m7", "halo_row", "halo_cell", "macro_r0",
                 "macro_unstacked", "macro_offgrid", "plain_flop", "one_chain", "chain_branch", "scan_enable"):

@@ -7,4 +7,4 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export SCAN_CHAINS = clk 16 clk 17 clk 18
+export SCAN_CHAINS = clk 16 clk 17 axi_aclk 18
