@@ -26,7 +26,7 @@ south           M5       ``mat_in_data[511:0]``, ``res_out_data[511:0]``,
                          ``res_out_ready``
 west            M4       ``clk``, ``axi_aclk``, ``rst_n``, ``axi_aresetn``,
                          AXI4-Lite (``s_axi_*``), ``irq``, ``scan_en``,
-                         ``scan_in[18:0]``, ``scan_out[18:0]``
+                         ``scan_in[20:0]``, ``scan_out[20:0]``
 north, east              none
 ==============  =======  =====================================================
 
@@ -91,8 +91,9 @@ has 3.0 ns of either clock.
      - input delay
      - output delay
    * - ``mat_in_data``, ``mat_in_valid``, ``res_out_ready``, ``rst_n``,
-       ``scan_en``, ``scan_in[17:0]`` in; ``res_out_data``, ``res_out_valid``,
-       ``mat_in_ready``, ``scan_out[17:0]`` out
+       ``scan_en``, ``scan_in[17:0]``, ``scan_in[20:19]`` in;
+       ``res_out_data``, ``res_out_valid``, ``mat_in_ready``,
+       ``scan_out[17:0]``, ``scan_out[20:19]`` out
      - ``clk``
      - 420 ps
      - 470 ps
@@ -140,10 +141,11 @@ so in ``func`` the scan outputs are held at 0. No chain mixes the two clocks.
      - ``clk``
      - 1,270 each
      - tile t holds chains 2t and 2t + 1 (``qr_tile_route_3``)
-   * - 16, 17
+   * - 16, 17, 19, 20
      - ``clk``
-     - 2,505, 2,506
-     - the top's core registers (*18 um strip*)
+     - about 1,253 each
+     - the top's core registers, a quarter each (expected, not yet measured on a
+       placed top)
    * - 18
      - ``axi_aclk``
      - 120

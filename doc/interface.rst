@@ -42,8 +42,8 @@ port                  dir    width  clock     description
 ``s_axi_rready``      in     1      axi_aclk  not registered, it enables the read data register
 ``irq``               out    1      axi_aclk  interrupt, a level
 ``scan_en``           in     1                scan enable, 0 in ``func``
-``scan_in``           in     19               chain inputs: 2t and 2t + 1 for tile t, 16 and 17 top ``clk``, 18 ``axi_aclk``
-``scan_out``          out    19               chain outputs, in the same order
+``scan_in``           in     21               chain inputs: 2t and 2t + 1 for tile t, 16, 17, 19 and 20 top ``clk``, 18 ``axi_aclk``
+``scan_out``          out    21               chain outputs, in the same order
 ====================  =====  =====  ========  =========================================================
 
 Streams

@@ -522,10 +522,27 @@ Modes and scan
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from
 the tester and ``scan_en`` is 1. Every flop is a scan flop. Clock gates are
 ``ICGx1`` cells behind a wrapper, whose test enable is ``scan_en``. Chains never mix
-clock domains. Each tile has two chains, and the top has two chains on ``clk`` and
-one on ``axi_aclk``. The tile chains pass through the top to its west-edge scan
-pins. Scan ports stand in the RTL, with outputs tied low until the flow stitches
-them. The top's chains start and end at their pins.
+clock domains. Each tile has two chains, and the tile chains pass through the top
+to its west-edge scan pins. Scan ports stand in the RTL, with outputs tied low
+until the flow stitches them. The top's chains start and end at their pins.
+
+No chain of the top may be longer than the longest tile chain. The top
+therefore cuts its own ``clk`` flops into four chains and keeps one chain on
+``axi_aclk``. The flow cuts each domain's flops into equal parts, so the chains
+of one clock differ by at most one flop. Chain 18 is the ``axi_aclk`` chain, and
+the ``clk`` chains are 16, 17, 19 and 20.
+
+================  ============  ==========================  ===========================
+chains            clock         contents                    flops
+================  ============  ==========================  ===========================
+0 to 15           ``clk``       tile t holds 2t and 2t + 1  1,270 each
+16, 17, 19, 20    ``clk``       the top's core registers    about 1,253 each (expected)
+18                ``axi_aclk``  the top's AXI registers     120
+================  ============  ==========================  ===========================
+
+The top held 5,011 ``clk`` flops in run ``turriff_qr_route_1``, so a quarter of
+them is about 1,253 flops. That figure is an estimate until a placed run
+stitches the four chains and counts them.
 
 At the top every scan input and output passes an AND gate with ``scan_en``
 beside its pin, and a buffer stands between each gate and its pin. In ``func``
@@ -539,8 +556,8 @@ the flow adds them.
 ports               gate                        added by
 ==================  ==========================  ===============================
 ``scan_in[15:0]``   ``g_scan_in[i].u_gate``     RTL (``scan_gate`` wrapper)
-``scan_in[18:16]``  ``scan_in_gate_<i>``        flow, after stitching
-``scan_out[18:0]``  ``scan_out_gate_<i>``       flow, after stitching
+``scan_in[20:16]``  ``scan_in_gate_<i>``        flow, after stitching
+``scan_out[20:0]``  ``scan_out_gate_<i>``       flow, after stitching
 ==================  ==========================  ===============================
 
 Utilization
