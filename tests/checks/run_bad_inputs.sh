@@ -161,6 +161,7 @@ expect_fail scan_tile_enable scan_chain_0 scan tile_enable "$cases/scan_tile_ena
 expect_fail scan_tile_gate scan_chain_1 scan tile_gate "$cases/scan_tile_gate.v"
 expect_fail scan_tile_orphan chained_flops scan tile_orphan "$cases/scan_tile_orphan.v"
 expect_fail scan_top_crossed scan_chain_0 scan top_crossed "$cases/scan_top_crossed.v" "$cases/scan_tile.v"
+expect_fail scan_top_long chain_lengths scan top_long "$cases/scan_top_long.v" "$cases/scan_tile.v"
 expect_fail scan_top_no_tile scan_shift scan top_no_tile "$cases/scan_top.v"
 expect_fail scan_missing scan_shift scan missing "$cases/no_such.v"
 

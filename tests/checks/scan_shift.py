@@ -604,6 +604,16 @@ def main():
             traced[chain] = (length, inversions % 2, blocks)
     total = design.flop_count(top.name)
     on_chains = sum(length for length, _, _ in traced.values())
+
+    # no chain of the top's own flops is longer than a block's chain
+    block_lengths = [length for length, _, blocks in traced.values() if blocks]
+    own_lengths = {chain: length for chain, (length, _, blocks) in traced.items() if not blocks}
+    if block_lengths and own_lengths:
+        limit = max(block_lengths)
+        longer = [f"chain {chain} holds {length}" for chain, length in own_lengths.items() if length > limit]
+        report("chain_lengths", not longer, max(own_lengths.values()),
+               f"flops at most on the own chains, at most {limit} on a block's chain"
+               + (": " + ", ".join(longer[:4]) if longer else ""))
     if not untraced:
         missing = [name for number, (name, master, _) in enumerate(top.instances)
                    if FLOP.match(master) and number not in used_items]

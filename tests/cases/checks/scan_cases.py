@@ -203,6 +203,20 @@ def break_netlist(kind, source, target, chain, flop):
     print(f"{os.path.relpath(target)}: {change}")
 
 
+# chain 4 of the small top with two more flops, longer than a tile chain
+def long_chain_cells():
+    cells = []
+    for master, instance, pins in TOP_CELLS:
+        if instance == "\\result_q$_DFF_P_":
+            cells.append(("SDFHx1_ASAP7_75t_R", "long_q0", {"CLK": "clk", "D": "din", "SE": "net6",
+                                                            "SI": "rst_q_n", "QN": "long_n0"}))
+            cells.append(("SDFHx1_ASAP7_75t_R", "long_q1", {"CLK": "clk", "D": "din", "SE": "net6",
+                                                            "SI": "long_n0", "QN": "long_n1"}))
+            pins = dict(pins, SI="long_n1")
+        cells.append((master, instance, pins))
+    return cells
+
+
 def small_cases():
     tile = os.path.join(HERE, "scan_tile.v")
     top = os.path.join(HERE, "scan_top.v")
@@ -213,6 +227,8 @@ def small_cases():
     for kind in ("skip", "cut", "enable", "gate", "orphan"):
         break_netlist(kind, tile, os.path.join(HERE, f"scan_tile_{kind}.v"), 0, 1)
     break_netlist("crossed", top, os.path.join(HERE, "scan_top_crossed.v"), 0, 0)
+    with open(os.path.join(HERE, "scan_top_long.v"), "w") as handle:
+        handle.write(netlist("turriff_qr", TOP_PORTS, long_chain_cells(), TOP_ASSIGNS))
 
 
 parser = argparse.ArgumentParser()
