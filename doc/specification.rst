@@ -577,7 +577,10 @@ Tile
 
 The tile is 147.96 by 136.35 um, with a core of 145.8 by 134.19 um. Its ten macros
 (16.72 by 42.0 um each) stand in two rows of five across the north part of the
-core, 84 um high. Each row holds, from the west, a panel or buffer pair, the T
+core, 84.58 um high. The rows stand 0.576 um (12 M4 tracks) apart, inside both
+halos, because the top read-data pin of each south macro lies at its north
+edge, and with the rows abutting the router could not reach it clear of the
+north macro. Each row holds, from the west, a panel or buffer pair, the T
 macro and a second pair. The macros of a pair are mirrored (MY and R0), so their
 pin edges (M4) face a shared channel of 24 um. The two T macros stand one above
 the other in R0 with a channel of 12 um to their west, against the back of the
@@ -617,7 +620,9 @@ row.
 The top's own logic is placed in the strip. The near row stands 25.92 um above
 the die's south edge, a multiple of both the 0.27 um row and the 0.192 um grid
 on which the tiles are placed, which leaves 23.76 um of rows below the tiles'
-halo (14,986 um2). At 18 um the strip held 7,640 um2 of cells at placement, and
+halo (14,986 um2). The standard-cell rows end one row (0.27 um) short of that
+halo, where the strip's M5 straps end, because a rail on the halo's edge gets
+no via to M5. At 18 um the strip held 7,640 um2 of cells at placement, and
 at 50% these need 15,280 um2, so the strip was raised to the nearest such
 multiple. The whole core above the strip is a placement blockage of 15%
 density, which admits the tie cells, repeaters and registers at the far row's
