@@ -20,8 +20,11 @@ tile=build/qr_tile/results
 top=build/turriff_qr/results
 
 # sign-off command, the tile first
+# The top's levels check reads the tile's report, so the top starts after the
+# tile and runs beside the project's own checks.
 step signoff_tile signoff run signoff/qr_tile.toml
-step signoff_top signoff run signoff/turriff_qr.toml
+step signoff_top signoff run signoff/turriff_qr.toml &
+top_signoff=$!
 
 # own checks
 step floorplan_tile openroad -python -no_init -exit tests/checks/floorplan.py qr_tile $tile/6_final.odb flow/qr_tile/config.mk
@@ -34,6 +37,7 @@ step reset_x tests/checks/reset_x.sh
 step scan_shift_tile python3 tests/checks/scan_shift.py --work build/scan_sim/qr_tile_final $tile/6_final.odb
 step scan_shift_top python3 tests/checks/scan_shift.py --work build/scan_sim/turriff_qr_final $top/6_final.odb $tile/6_final.odb
 step flat_timing tests/checks/flat_timing.sh
+wait $top_signoff
 
 passed=$(grep -l pass "$out"/status/* | wc -l)
 failed=$(grep -l fail "$out"/status/* | wc -l)
