@@ -68,13 +68,6 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export SKIP_LAST_GASP = 0
 
-# Slew and load are repaired to 80% and 90% of their limits, since the
-# routed nets to the far row came out over their placement estimates (12 pins
-# over 320 ps in turriff_qr_route_2) and the top is not repaired after global
-# routing.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 10
-
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl

@@ -16,19 +16,14 @@ proc slacks {} {
   return [list $setup $hold]
 }
 
+# slew, load and hold repair
+# The flow repairs slew and load on estimates, which the routed wires of the
+# long enable and select nets exceed (133 SE pins over 320 ps at SS in the
+# tile of run qr_tile_route_5), and swaps alone leave hold misses where a
+# path has too few cells to slow. Buffers and larger drivers go in on the
+# extracted wires, every other cell stays where it is, and only the nets that
+# changed are routed again.
 lassign [slacks] setup hold
-if {$hold >= 0} {
-  utl::info FLW 9061 "hold met on the routed wires, no buffer added"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-  exit
-}
-
-# hold buffers
-# Threshold-voltage swaps alone leave hold misses where a path has too few
-# cells to slow. Delay buffers go in on the failing paths, every cell that
-# was there stays where it is, and only the nets that the buffers cut are
-# routed again.
 set status {}
 set masters {}
 foreach inst [$block getInsts] {
@@ -38,8 +33,13 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
-  -max_buffer_percent 2 -verbose
+# The sign-off extraction gives every cut its resistance, which the flow's
+# does not, so slew and load are repaired to 80% and 90% of their limits.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+if {$hold < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+    -max_buffer_percent 2 -verbose
+}
 
 set touched {}
 set added 0
@@ -55,13 +55,22 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
 }
-detailed_placement
+# A buffer on a wire over a tile lands 70 um from the nearest row, beyond
+# the placer's default reach of 100 rows.
+detailed_placement -max_displacement {300 120}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $status $name]} { $inst setPlacementStatus [dict get $status $name] }
 }
 global_route -end_incremental
 utl::info FLW 9062 "$added cells added, [dict size $touched] nets to route again"
+if {[dict size $touched] == 0} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
 
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -69,7 +78,7 @@ dict for {name net} $touched {
 }
 
 # routing of the cut nets
-set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $::env(REPORTS_DIR)/5_6_eco_hold_drc.rpt -verbose 1]
+set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
