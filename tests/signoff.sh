@@ -20,10 +20,12 @@ tile=build/qr_tile/results
 top=build/turriff_qr/results
 
 # sign-off command, the tile first
+# A whole rebuild is the run whose figures runs/signoff.csv keeps, so both
+# levels are recorded.
 # The top's levels check reads the tile's report, so the top starts after the
 # tile and runs beside the project's own checks.
-step signoff_tile signoff run signoff/qr_tile.toml
-step signoff_top signoff run signoff/turriff_qr.toml &
+step signoff_tile signoff run signoff/qr_tile.toml --record
+step signoff_top signoff run signoff/turriff_qr.toml --record &
 top_signoff=$!
 
 # own checks
