@@ -59,6 +59,11 @@ export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/post_global_place.tcl
 export SCAN_CHAINS = clk 16 clk 17 axi_aclk 18 clk 19 clk 20
 export TNS_END_PERCENT = 100
+
+# The resizer buffers long wires where they run, some of them over a tile,
+# up to 70 um from the nearest row and beyond the detailed placer's default
+# reach of 100 rows (DPL-0036), so its reach is given in microns.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {300 120}
 export POST_RESIZE_TCL = $(LIB_DIR_FLOW)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(LIB_DIR_FLOW)/connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LIB_DIR_FLOW)/connect.tcl
