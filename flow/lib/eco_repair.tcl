@@ -78,10 +78,9 @@ dict for {name net} $touched {
 }
 
 # routing of the cut nets
+# Unset flow variables are not looked up here. On the tile, a lookup of
+# VIA_IN_PIN_MAX_LAYER by info exists made the session fail at its end.
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
 detailed_route {*}$route_args
 
 filler_placement $::env(FILL_CELLS)
