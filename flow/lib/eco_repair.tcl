@@ -78,8 +78,6 @@ dict for {name net} $touched {
 }
 
 # routing of the cut nets
-# Unset flow variables are not looked up here. On the tile, a lookup of
-# VIA_IN_PIN_MAX_LAYER by info exists made the session fail at its end.
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
