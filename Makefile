@@ -195,13 +195,14 @@ $(TOP)/results/5_3_fillcell.odb: $(TOP)/results/5_1_grt.odb
 
 # ECO on the routed top: swaps, then hold buffers on the nets they cut
 $(TOP)/hash/eco: FORCE
-	$(call hash,$@,,flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_repair.tcl)
+	$(call hash,$@,,flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl)
 
 $(TOP)/results/5_route.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	mv $(TOP)/results/5_route.odb $(TOP)/results/5_5_eco_swaps.odb
 	mv $(TOP)/results/5_route.sdc $(TOP)/results/5_5_eco_swaps.sdc
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair
 
 $(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb

@@ -3,10 +3,9 @@ load_design 5_5_eco_swaps.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
-# The swaps moved no wire, so the extraction of the swap session still holds.
+# parasitics of the routed wires, with the cuts' resistance (eco_extract.tcl)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_6_eco.spef
 }
 
 proc slacks {} {
@@ -18,8 +17,9 @@ proc slacks {} {
 
 # slew, load and hold repair
 # The flow repairs slew and load on estimates, which the routed wires of the
-# long enable and select nets exceed (133 SE pins over 320 ps at SS in the
-# tile of run qr_tile_route_5), and swaps alone leave hold misses where a
+# long enable and select nets exceed once every cut has its resistance
+# (133 SE pins over 320 ps at SS in run qr_tile_route_5), and swaps alone
+# leave hold misses where a
 # path has too few cells to slow. Buffers and larger drivers go in on the
 # extracted wires, every other cell stays where it is, and only the nets that
 # changed are routed again.
@@ -33,8 +33,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# The sign-off extraction gives every cut its resistance, which the flow's
-# does not, so slew and load are repaired to 80% and 90% of their limits.
+# Slew and load are repaired to 80% and 90% of their limits.
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 if {$hold < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
