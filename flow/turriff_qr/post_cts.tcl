@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # balance of the leaf trees, the tiles and axi_aclk
@@ -257,11 +258,15 @@ incr added [balance axi_aclk {expr {$crossing - [mean_clock_arrival axi_aclk $co
 }]
 utl::info FLW 9084 "$added clock delay buffers"
 global_connect
-detailed_placement
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
-# read again before timing repair.
+# read again before timing repair. scan_en stays free, as in the flow's SDC,
+# so that the shift paths get hold repair and the enable tree slew repair
+# (with it held at 0, scan_in[17] missed hold by 175.8 ps in shift at
+# sign-off of turriff_qr_route_2).
 read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # slew and capacitance
@@ -272,7 +277,7 @@ estimate_parasitics -placement
 
 # setup and hold at both corners
 repair_timing_helper
-detailed_placement
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
