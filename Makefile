@@ -275,8 +275,16 @@ check-handoff: handoff qr_tile-model-ports turriff_qr-model-ports
 # whole sign-off: both levels to GDS, the tile's hand-off views, then the
 # sign-off command and the project's own checks
 .PHONY: signoff
-signoff: qr_tile-handoff turriff_qr-handoff
-	tests/signoff.sh
+signoff: $(BUILD)/signoff_all/tile.stamp turriff_qr-handoff
+	tests/signoff.sh top
+
+# The tile's part needs only the routed tile, so it runs before the top's
+# flow (or beside it under make -j), and again only when the tile or its
+# configuration changes. The pending list holds both levels' rows and is left
+# out, so a change to the tile's rows needs this part run by hand.
+$(BUILD)/signoff_all/tile.stamp: $(TILE)/handoff/stamp $(wildcard signoff/qr_tile*) tests/signoff.sh
+	tests/signoff.sh tile
+	touch $@
 
 # layout pictures of the placed levels
 .PHONY: pictures
