@@ -16,13 +16,10 @@ proc slacks {} {
 }
 
 # slew, load and hold repair
-# The flow repairs slew and load on estimates, which the routed wires of the
-# long enable and select nets exceed once every cut has its resistance
-# (133 SE pins over 320 ps at SS in run qr_tile_route_5), and swaps alone
-# leave hold misses where a
-# path has too few cells to slow. Buffers and larger drivers go in on the
-# extracted wires, every other cell stays where it is, and only the nets that
-# changed are routed again.
+# The flow repairs slew and load on estimates, which routed wires can exceed,
+# and swaps alone leave hold misses where a path has too few cells to slow.
+# Buffers and larger drivers go in on the extracted wires, every other cell
+# stays where it is, and only the nets that changed are routed again.
 lassign [slacks] setup hold
 set status {}
 set masters {}
