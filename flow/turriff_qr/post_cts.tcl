@@ -258,7 +258,11 @@ incr added [balance axi_aclk {expr {$crossing - [mean_clock_arrival axi_aclk $co
 }]
 utl::info FLW 9084 "$added clock delay buffers"
 global_connect
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+
+# Buffers on wires over a tile can land 70 um from the nearest row, beyond
+# the detailed placer's default reach of 100 rows. The flow drops the
+# placement stage's DETAIL_PLACEMENT_ARGS here, so the reach is given again.
+detailed_placement -max_displacement {300 120}
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again before timing repair. scan_en stays free, as in the flow's SDC,
@@ -277,7 +281,7 @@ estimate_parasitics -placement
 
 # setup and hold at both corners
 repair_timing_helper
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement -max_displacement {300 120}
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
