@@ -143,13 +143,12 @@ so in ``func`` the scan outputs are held at 0. No chain mixes the two clocks.
      - tile t holds chains 2t and 2t + 1 (``qr_tile_route_3``)
    * - 16, 17, 19, 20
      - ``clk``
-     - about 1,253 each
-     - the top's core registers, a quarter each (expected, not yet measured on a
-       placed top)
+     - 1,252, 1,253, 1,253, 1,253
+     - the top's core registers, a quarter each (``turriff_qr_route_3``)
    * - 18
      - ``axi_aclk``
      - 120
-     - the top's AXI registers (*18 um strip*)
+     - the top's AXI registers (``turriff_qr_route_3``)
 
 Supply
 ------

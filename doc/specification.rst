@@ -536,13 +536,12 @@ the ``clk`` chains are 16, 17, 19 and 20.
 chains            clock         contents                    flops
 ================  ============  ==========================  ===========================
 0 to 15           ``clk``       tile t holds 2t and 2t + 1  1,270 each
-16, 17, 19, 20    ``clk``       the top's core registers    about 1,253 each (expected)
+16, 17, 19, 20    ``clk``       the top's core registers    1,252 to 1,253
 18                ``axi_aclk``  the top's AXI registers     120
 ================  ============  ==========================  ===========================
 
-The top held 5,011 ``clk`` flops in run ``turriff_qr_route_1``, so a quarter of
-them is about 1,253 flops. That figure is an estimate until a placed run
-stitches the four chains and counts them.
+The placed top of run ``turriff_qr_route_3`` holds 5,011 ``clk`` flops,
+stitched into chains of 1,252 and 1,253 flops, and 120 ``axi_aclk`` flops.
 
 At the top every scan input and output passes an AND gate with ``scan_en``
 beside its pin, and a buffer stands between each gate and its pin. In ``func``
