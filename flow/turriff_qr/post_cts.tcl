@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # balance of the leaf trees, the tiles and axi_aclk
@@ -265,22 +264,30 @@ global_connect
 detailed_placement -max_displacement {300 120}
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
-# read again before timing repair. scan_en stays free, as in the flow's SDC,
-# so that the shift paths get hold repair and the enable tree slew repair
-# (with it held at 0, scan_in[17] missed hold by 175.8 ps in shift at
-# sign-off of turriff_qr_route_2).
+# read again before timing repair.
 read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # slew and capacitance
 # Routed wires came out longer than the placement's estimate, and 149 pins
-# ended over the slew limit at SS, so the repair keeps a margin of 20%.
+# ended over the slew limit at SS, so the repair keeps a margin of 20%. The
+# enable tree is repaired with scan_en free.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 estimate_parasitics -placement
 
-# setup and hold at both corners
-repair_timing_helper
+# setup at both corners, in func
+# With scan_en free, the paths from it read up to 773 ps short against the
+# func clock (into scan_out[18] and the SE pins), though only shift uses them.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup
+
+# hold at both corners, with the shift paths
+# With scan_en held at 0 here, scan_in[17] missed hold by 175.8 ps in shift
+# at the sign-off of turriff_qr_route_2. The later stages time func only.
+unset_case_analysis [get_ports scan_en]
+repair_timing_helper -hold
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {300 120}
 estimate_parasitics -placement
 report_clock_skew -setup
