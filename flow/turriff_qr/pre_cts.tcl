@@ -254,6 +254,9 @@ detailed_placement
 foreach inst $gates {
   $inst setPlacementStatus FIRM
 }
+# The trunk's cells take their supply pins before they are held, since the
+# final database of turriff_qr_route_3 had all 22 of them on no supply net.
+global_connect
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
