@@ -308,7 +308,7 @@ class Design:
                     for bit, target in zip(bits, targets):
                         loads.setdefault(bit, []).append((number, pin, target))
             else:
-                for pin in ("A", "SI"):
+                for pin in ("A", "B", "SI"):
                     if pin in pins and len(pins[pin]) == 1:
                         loads.setdefault(pins[pin][0], []).append((number, pin, pin))
         for left, right in module.assigns:
@@ -349,9 +349,15 @@ class Design:
                     if pin == "SI" and FLOP.match(master):
                         found.append(("flop", number, inversions))
                         continue
-                    if pin != "A" or "Y" not in pins or len(pins["Y"]) != 1:
+                    if "Y" not in pins or len(pins["Y"]) != 1:
                         continue
-                    if BUFFER.match(master) or SCAN_OUT_GATE.match(master):
+                    # timing repair may swap the scan gate's inputs, so the
+                    # chain can enter it on either
+                    if SCAN_OUT_GATE.match(master) and pin in ("A", "B"):
+                        following = [(pins["Y"][0], inversions)]
+                    elif pin != "A":
+                        continue
+                    elif BUFFER.match(master):
                         following = [(pins["Y"][0], inversions)]
                     elif INVERTER.match(master):
                         following = [(pins["Y"][0], inversions + 1)]
