@@ -263,9 +263,11 @@ foreach inst $trunk_cells {
 }
 
 # trunk wires
-# Double width and spacing halve the resistance of the trunk and keep
-# neighbours' coupling off it.
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+# Triple width cuts the trunk's resistance and double spacing keeps
+# neighbours' coupling off it. The deck bars M6 and M7 wires of an even
+# multiple of the minimum width (38 markers with double width in
+# turriff_qr_route_3).
+create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 foreach net $trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
   $net setDoNotTouch 1
