@@ -6,16 +6,15 @@ Turriff-QR is handed to the accelerator top as one hardened block,
 ``qr_tile``. The accelerator top sees only ``turriff_qr``. The tile's views are
 handed over as well, because the top is built and signed off on them.
 
-Figures marked *18 um strip* come from the top database of run
-``turriff_qr_route_1``, whose strip is 18 um high. The top is being built again
-with a strip of about 26 um and a clock trunk with one tap per tile column, so
-these figures will be replaced by that run's.
+Figures are from the release run ``signoff_make_1`` (databases of runs
+``qr_tile_route_5`` and ``turriff_qr_route_3``, views written by ``make
+handoff`` from them) unless a run is named. That top is not signed off, and
+its misses are listed in the README.
 
 Outline and pins
 ----------------
 
-The block is 632.88 by 305.64 um (*18 um strip*; about 632.88 by 314 um with the
-26 um strip). Its long south edge abuts the scratchpad. Signals use M1 to M7,
+The block is 632.88 by 311.31 um (197,021 um2). Its long south edge abuts the scratchpad. Signals use M1 to M7,
 and the supply is a mesh on M8 and M9.
 
 ==============  =======  =====================================================
@@ -56,25 +55,25 @@ sign-off run include the ``BUFx4_ASAP7_75t_R`` that the constraints put on
 each clock pin. The views record the same means without that driver, beside
 each Liberty file (``NAME_CORNER.insertion``).
 
-===============  ======  ==========================  ==========================
-clock            corner  sign-off ``signoff_top_2``  views, run ``handoff_1``
-===============  ======  ==========================  ==========================
-``clk``          SS      845.8 ps                    816.3 ps
-``clk``          TT      652.6 ps                    635.9 ps
-``clk``          FF      539.6 ps                    528.8 ps
-``axi_aclk``     SS      1,127.0 ps                  1,113.0 ps
-``axi_aclk``     TT      784.3 ps                    776.0 ps
-``axi_aclk``     FF      588.9 ps                    583.2 ps
-===============  ======  ==========================  ==========================
+===============  ======  ===========================  =====================
+clock            corner  sign-off ``signoff_make_1``  views (``make handoff``)
+===============  ======  ===========================  =====================
+``clk``          SS      797.3 ps                     783.0 ps
+``clk``          TT      624.5 ps                     615.5 ps
+``clk``          FF      516.8 ps                     510.6 ps
+``axi_aclk``     SS      701.8 ps                     689.6 ps
+``axi_aclk``     TT      489.3 ps                     482.0 ps
+``axi_aclk``     FF      367.9 ps                     362.9 ps
+===============  ======  ===========================  =====================
 
-All six figures are from the *18 um strip*. In that database the port registers
-of one interface are 98.9 ps apart at SS (``signoff_top_2``). The trunk of the
-new top aims at 500 ps of latency at SS and at most 50 ps among the port
-registers of each interface.
+The port registers of ``clk`` are 77.6 ps apart at SS, against the 58.8 ps
+that the port budgets allow, so this is an open miss. ``axi_aclk`` is
+balanced to the top's registers that cross to it, not to the mean of
+``clk``.
 
-The tile's mean arrival at its registers is 284.3 ps at SS, 208.6 ps at TT and
-165.7 ps at FF in its sign-off run (``signoff_tile_5``, database of run
-``qr_tile_route_3``), and 245.3, 187.9 and 153.4 ps in its views.
+The tile's mean arrival at its registers is 295.0 ps at SS, 217.9 ps at TT
+and 174.2 ps at FF in its sign-off run, and 255.4, 196.8 and 161.5 ps in its
+views.
 
 Port budgets
 ------------
@@ -159,13 +158,13 @@ and sign-off takes four feed points under each bump. The feed points are
 listed in the sign-off configuration of the top (bumps).
 
 The static drop is shared between the levels: at most 2.5% of the supply in
-the top and 0.5% in each tile. The workload's power is 563.2 mW for the whole
-block (``signoff_top_2``, *18 um strip*). Of this, 552.6 mW is the eight
-tiles, each counted with the 69.1 mW of the tile's own run
-(``signoff_tile_5``). The SRAM power rests on the typical-only SRAM model, so
-these figures are estimates. The drop is not met yet: 12.4% on VDD and 11.9%
-on VSS in the top (``signoff_top_2``, *18 um strip*), and 0.549% on VSS in the
-tile (``signoff_tile_5``).
+the top and 0.5% in each tile. The workload's power is 562.0 mW for the whole
+block. Of this, 552.8 mW is the eight tiles, each counted with the 69.1 mW of
+the tile's own run. The SRAM power rests on the typical-only SRAM model, so
+these figures are estimates. The drop is not met: 0.620% on VSS in the tile,
+and in the top the analysis stops on 22 clock buffers whose supply pins are on
+no net, so the last measured top figure is 3.05% on VDD (run
+``turriff_qr_route_2``).
 
 Views
 -----
@@ -220,15 +219,17 @@ top of ``turriff_qr_route_1``) that item failed with 11 differences::
 On every obstruction layer (LVTN to SLVTP and M1 to M5) the handed-over
 abstract reaches 136.139 um, and the one in the top's database 135.293 um.
 Pins, size and supply pins agree, and so do the Liberty views and the model
-with the abstract. The top's database was built on an earlier abstract of the
-tile, so the item can pass only on the next top run, which must also take the
-abstract without implant obstructions. The top's own abstract has no level
-above it in this project, so no sign-off check covers it yet.
+with the abstract. That top's database was built on an earlier abstract of
+the tile. In the release run the item passes (``macros``, 7 of 7 items). The
+top's own abstract has no level above it in this project, so no sign-off check
+covers it.
 
 ``make check-handoff`` also times each view on its ports in a session of its
 corner (``tests/checks/model_ports.tcl``) and gives the worst slack at the
 inputs and outputs, counted from the mean arrival. The table compares the
-views of run ``handoff_1`` with the levels' sign-off runs, in ps.
+views of run ``handoff_1``, written from the databases before the release, with
+the levels' sign-off runs of that time, in ps. The comparison was not run on
+the release views.
 
 ========  ======  ===================  =================  ==================  ================
 level     corner  input setup          input hold         output setup        output hold

@@ -16,3 +16,6 @@ turriff_qr_cts_3,turriff_qr,global route (5_1) on the tile's clock-tree views; s
 turriff_qr_cts_4,turriff_qr,routed and signed off (6_final; 0 router violations; ECO of 1978 Vt swaps),-17.1,-69.3,-142.9,-99.6,0 (global route),0 router; 61847 deck,8692,191411,89.0,70197,2.2,2026-12-23,05104a3
 qr_tile_route_4,qr_tile,routed and signed off (6_final; ECO of 203 Vt swaps),14.5,0.0,34.7,9.9,,7 router (2 shorts); 0 deck,3949,19565,56.5,31118,0.6,2026-12-23,8498c5d
 turriff_qr_route_2,turriff_qr,routed and signed off (6_final; 0 router violations; ECO of 1417 Vt swaps),1.0,0.0,-73.5,-100.1,0 (global route),0 router; 2 deck,8734,194990,54.1,71302,0.9,2026-12-23,74cc6d9
+qr_tile_route_5,qr_tile,routed and signed off (6_final; 0 router violations; ECO of 274 Vt swaps),17.7,0.0,32.0,6.7,,0 router; 0 deck,3915,19565,56.3,30722,0.6,2026-12-23,e906664
+qr_tile_route_6,qr_tile,routed (6_final; trial with scan_en free after the tree; partial sign-off),2.5 (flow),,,9.8 (flow),,0 router,,19565,,,,2026-12-24,f39fabf (flow/lib/post_cts.tcl)
+turriff_qr_route_3,turriff_qr,routed and signed off (6_final; 3 router violations; ECO of 983 Vt swaps and 1069 repair cells),-142.0,-6849.4,4.3,-15.6,0 (global route),3 router; 40 deck,8265,194987,87.2 (cells and tiles over the core),63970,1.0,2026-12-24,042ea8e
