@@ -205,7 +205,7 @@ Checks on the views
 -------------------
 
 The withdrawn-shape check runs on both hand-off folders (``make
-check-handoff``). In run ``handoff_1`` it passed on each folder's netlist.
+check-handoff``). On the release views it passed on each folder's netlist.
 
 The sign-off command checks abstracts under ``lef`` only for drawn cells, and
 refuses ``--only lef`` for a block. The tile's abstract is judged at the top,
@@ -243,7 +243,21 @@ top       TT      128.8 / 226.5        -27.0 / 60.9       402.4 / 348.8       22
 top       FF      175.5 / 259.3        -32.4 / 39.7       459.0 / 414.9       4.0 / -8.3
 ========  ======  ===================  =================  ==================  ================
 
-The tile's sign-off figures are from ``signoff_tile_5`` and the top's from
+On the release views ``make check-handoff`` gave the following worst slacks at
+the ports, in ps. They were not yet set against the release run's port paths.
+
+========  ======  ============  ==========  =============  ===========
+level     corner  input setup   input hold  output setup   output hold
+========  ======  ============  ==========  =============  ===========
+tile      SS      77.9          98.5        186.9          120.9
+tile      TT      174.6         62.6        271.7          77.4
+tile      FF      230.1         40.7        312.1          52.3
+top       SS      141.0         108.1       179.0          86.0
+top       TT      275.0         86.6        318.5          49.8
+top       FF      334.5         61.8        390.2          29.3
+========  ======  ============  ==========  =============  ===========
+
+In the earlier table, the tile's sign-off figures are from ``signoff_tile_5`` and the top's from
 ``signoff_top_2`` (*18 um strip*), on the same databases as the views. The
 views are pessimistic at the outputs for setup, but not at the inputs. The
 tile's views read 22 to 46 ps more slack at their inputs, and the top's 84 to

@@ -22,17 +22,17 @@ flow, and the top's part after it.
 Results
 -------
 
-=======================  ================================  ====================================
-step                     tile                              top
-=======================  ================================  ====================================
-sign-off command         OPEN, 26 pass (ir, electrical)    FAIL, 21 pass (grid, drc failed)
-floorplan check          pass                              pass
-SLVT share               pass (0.6%)                       pass (1.0%)
-withdrawn shape          pass                              pass
-scan shift               pass (2 chains)                   fail (trace of 7 tile chains)
-four-state reset         pass (both levels)
-flat timing              fail: setup -142.0 ps at SS, hold -15.6 ps at FF, func
-=======================  ================================  ====================================
+================  ==============================  ====================================
+step              tile                            top
+================  ==============================  ====================================
+sign-off command  OPEN, 26 pass (ir, electrical)  FAIL, 21 pass (grid, drc failed)
+floorplan check   pass                            pass
+SLVT share        pass (0.6%)                     pass (1.0%)
+withdrawn shape   pass                            pass
+scan shift        pass (2 chains)                 fail (trace of 7 tile chains)
+four-state reset  pass (both levels, one run)
+flat timing       fail (both levels, one run)     setup -142.0 ps SS, hold -15.6 ps FF
+================  ==============================  ====================================
 
 The scan shift check simulated all 21 chains of the top correctly, but its
 trace of chains 8, 9 and 11 to 15 stopped at the scan gates, whose inputs the
@@ -58,6 +58,12 @@ Release bars
 ``signoff run signoff/qr_tile.toml --release`` on the tile's database of this
 run gave::
 
-  @@TILEREL@@
+  SIGNOFF FAIL qr_tile (not signed off): 27 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release bars were not run on the top, whose sign-off run already fails.
+Under the release bars nothing may be open, so the tile's two open items fail
+it. The release bars were not run on the top, whose sign-off run already
+fails.
+
+``make check-handoff`` ran on the release views: the withdrawn-shape check
+passed on both hand-off folders, and the views' own port timing is in the
+integration notes.
