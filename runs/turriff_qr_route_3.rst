@@ -131,7 +131,17 @@ Causes found after the run:
   load pins. The ECO's buffers must be kept off the tiles, or the ECO must
   leave such nets alone.
 
-The setup miss in ``u_norm`` was not traced.
+* The worst setup path (-142.0 ps, ``u_norm/u_rsqrt/y[10]`` to
+  ``u_norm/u_fma/s1_product_sum[12]``) runs through ``wire20503``, an
+  ``HB1xp67`` delay cell that the ECO's slew repair used as a wire buffer. It
+  drives 22.3 fF with a 431 ps edge and costs 175 ps and 129 ps in the next
+  cell. The flow's loader bars no cell (each stage script calls
+  ``set_dont_use`` itself), so the repair could take the barred ``*xp*``
+  cells. The ECO now bars them (after the release, not run). The capture
+  flop hangs on the channel tree (``clock_channel_2``) and is clocked at
+  735.3 ps, 133.8 ps before the launching flop on the strip's leaf tree
+  (869.1 ps), so the skew between the two trees costs as much as the wire
+  buffer.
 
 =================================  ==================  ==================
 figure                             route_2 (top_3)     route_3 (make_1)

@@ -3,6 +3,11 @@ load_design 5_5_eco_swaps.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The flow's loader does not bar any cell, each stage does. Without this, the
+# repair of turriff_qr_route_3 took HB1xp67 delay cells as wire buffers
+# (wire20503, 431 ps slew on the worst setup path).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # parasitics of the routed wires, with the cuts' resistance (eco_extract.tcl)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_6_eco.spef
