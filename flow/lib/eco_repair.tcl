@@ -33,6 +33,38 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Nets that run over a hard block are left as routed. Their buffers can
+# stand only where rows are, at either end of the wire: in
+# turriff_qr_route_3 the placer put the repair's wire20537 in the channel
+# above the near row, 150 um from its loads in the strip, and it gave the
+# worst slew and load pins of that sign-off. Such nets are repaired before
+# routing, where the placer sees the whole net.
+set over_blocks {}
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {5 * [$block getDefUnits]}]
+    lappend blocks [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+  }
+}
+if {[llength $blocks]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    set box [$net getTermBBox]
+    foreach inner $blocks {
+      lassign $inner x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        $net setDoNotTouch 1
+        lappend over_blocks $net
+        break
+      }
+    }
+  }
+}
+utl::info FLW 9063 "[llength $over_blocks] nets over a hard block left as routed"
+
 remove_fillers
 global_route -start_incremental
 # Slew and load are repaired to 80% and 90% of their limits.
@@ -40,6 +72,9 @@ repair_design -slew_margin 20 -cap_margin 10 -verbose
 if {$hold < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
     -max_buffer_percent 2 -verbose
+}
+foreach net $over_blocks {
+  $net setDoNotTouch 0
 }
 
 set touched {}

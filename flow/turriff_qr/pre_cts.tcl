@@ -108,18 +108,38 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set channel_leaves {}
 dict for {index tap_net} $tap_nets {
   set feed $tap_net
+  set far_feed ""
   foreach iterm [lindex $columns $index 2] {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set tile [[$iterm getInst] getName]
     if {$pin_y - $strip_top < $tile_width / 2} {
       set driver_y $trunk_y
+      set input $feed
     } else {
       set driver_y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height - 8) * $row_height}]
+      # The far row's loads (its tile's driver, the channel's leaf buffer and
+      # gate copies) hang on a riser buffer beside the tap. On the tap's own
+      # net, two columns' risers made 530 um of wire with 12 loads in
+      # turriff_qr_route_3, with a 233 ps edge at SS at clock_leaf_0 and
+      # 73 ps of wire delay from the branch buffer.
+      if {$far_feed eq ""} {
+        set x [lindex $taps $index 1]
+        set riser [odb::dbInst_create $block $trunk_master clock_riser_$index]
+        $riser setLocation [expr {int($x) + [$trunk_master getWidth] * 3 / 2}] [expr {int($trunk_y)}]
+        $riser setPlacementStatus PLACED
+        [$riser findITerm A] connect $feed
+        set far_feed [odb::dbNet_create $block clock_riser_${index}_net]
+        $far_feed setSigType CLOCK
+        [$riser findITerm Y] connect $far_feed
+        lappend trunk_cells $riser
+        lappend trunk_nets $far_feed
+      }
+      set input $far_feed
     }
     set driver [odb::dbInst_create $block $trunk_master clock_tile_$tile]
     $driver setLocation [expr {$pin_x - [$trunk_master getWidth] / 2}] $driver_y
     $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect $feed
+    [$driver findITerm A] connect $input
     set driver_net [odb::dbNet_create $block clock_tile_${tile}_net]
     $driver_net setSigType CLOCK
     [$driver findITerm Y] connect $driver_net
@@ -128,7 +148,7 @@ dict for {index tap_net} $tap_nets {
     lappend trunk_cells $driver
     lappend trunk_nets $driver_net
     if {$driver_y != $trunk_y} {
-      dict set channel_leaves $index [list $feed [expr {$pin_x + [$trunk_master getWidth] / 2}] $driver_y]
+      dict set channel_leaves $index [list $far_feed [expr {$pin_x + [$trunk_master getWidth] / 2}] $driver_y]
     }
   }
   set x [lindex $taps $index 1]
