@@ -193,17 +193,24 @@ $(TOP)/results/5_1_grt.odb: $(TOP)/results/4_cts.odb $(TOP)/hash/grt
 $(TOP)/results/5_3_fillcell.odb: $(TOP)/results/5_1_grt.odb
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell
 
-# ECO on the routed top: swaps, then hold buffers on the nets they cut
+# ECO on the routed top: swaps, the clock trees balanced on the extracted
+# wires, then slew, load and hold repair on the wires extracted again
 $(TOP)/hash/eco: FORCE
-	$(call hash,$@,,flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl)
+	$(call hash,$@,,flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_extract.tcl flow/lib/eco_clock.tcl flow/lib/eco_repair.tcl)
 
 $(TOP)/results/5_route.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	mv $(TOP)/results/5_route.odb $(TOP)/results/5_5_eco_swaps.odb
 	mv $(TOP)/results/5_route.sdc $(TOP)/results/5_5_eco_swaps.sdc
-	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract
-	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
+	  ECO_ODB=5_5_eco_swaps.odb ECO_SPEF=5_6_eco_swaps.spef
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_clock.tcl RUN_LOG_NAME_STEM=5_6_eco_clock \
+	  ECO_ODB=5_5_eco_swaps.odb ECO_SPEF=5_6_eco_swaps.spef
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_clock \
+	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair \
+	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef
 
 $(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -1,5 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_eco_swaps.odb 5_1_grt.sdc
+load_design $::env(ECO_ODB) 5_1_grt.sdc
+# Port budgets count from the mean clock arrival of the layout, as in the
+# sign-off, so the block's own constraints are read again on the routed tree.
+if {[info exists ::env(FUNC_SDC)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -10,7 +16,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics of the routed wires, with the cuts' resistance (eco_extract.tcl)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_6_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 
 proc slacks {} {
