@@ -212,7 +212,14 @@ $(TOP)/results/5_route.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair \
 	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef
 
-$(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb
+# The last threshold-voltage swaps are judged on the repaired top with the
+# cuts' resistance and made in place; they route nothing.
+$(TOP)/hash/final: FORCE
+	$(call hash,$@,,flow/lib/eco_final_swaps.tcl flow/lib/eco_final_apply.tcl)
+
+$(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb $(TOP)/hash/final
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_swaps.tcl RUN_LOG_NAME_STEM=5_7_final_swaps
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_apply.tcl RUN_LOG_NAME_STEM=5_7_final_apply
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(TOP)/results/6_final.gds: $(TOP)/results/6_final.odb
