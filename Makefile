@@ -158,8 +158,11 @@ views: qr_tile-views
 # turriff_qr
 TOP := $(BUILD)/turriff_qr
 
+# The synthesis stage's database takes the tile's abstract, which the later
+# stages keep, so its hash holds the abstract (signoff_make_2 kept an earlier
+# one, and the lef check failed).
 $(TOP)/hash/synth: FORCE | $(TILE)/final/handoff.stamp
-	$(call hash,$@,$(DONT_USE_SYNTH) $(call config_until,turriff_qr,floorplan),$(RTL) flow/turriff_qr/func.sdc flow/turriff_qr/flow.sdc flow/lib/memories.sh)
+	$(call hash,$@,$(DONT_USE_SYNTH) $(call config_until,turriff_qr,floorplan),$(RTL) flow/turriff_qr/func.sdc flow/turriff_qr/flow.sdc flow/lib/memories.sh $(TILE)/final/qr_tile.lef)
 $(TOP)/hash/floorplan: FORCE | $(TILE)/final/handoff.stamp
 	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,placement),flow/turriff_qr/tiles.tcl flow/turriff_qr/pins.tcl flow/turriff_qr/pin_order.txt flow/turriff_qr/pdn.tcl $(SCAN) $(TILE)/final/qr_tile.lef)
 $(TOP)/hash/place: FORCE
