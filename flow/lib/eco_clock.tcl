@@ -25,11 +25,29 @@ foreach corner $::env(CORNERS) {
 # The buffers are counted once, from the routed figures. A buffer ahead of a
 # gate changes the tap's net, whose extracted wires the timer then drops, so
 # a second measurement in this session would read the taps without wire.
-# One BUFx4 in a delay chain gave 29.7 to 39.5 ps at SS in
-# turriff_qr_route_3 (the axi_aclk chain and the leaf trees' chains).
+# A chain of BUFx4 gains more than its count times one stage: in
+# turriff_qr_route_4 the first buffer of col[0]'s hold gate chain gave
+# 56.7 ps at SS, as it takes the slow edge of the tap's long wire, and the
+# next three 34.2, 33.8 and 37.0 ps, so that four buffers counted as 120 ps
+# gave 162 ps and the tree ended 40 ps past its target (and the in_data
+# registers of col[2] 49.4 ps past the stream ports' mean, against 58.8 ps).
+# A chain of n buffers is counted as 45 ps for the first and 34 ps for
+# each further one, and each tree takes the count closest to its need.
 set corner slow
-set step 30.0
+set first_step 45.0
+set step 34.0
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+proc chain_delay {count} {
+  if {$count == 0} { return 0.0 }
+  return [expr {$::first_step + ($count - 1) * $::step}]
+}
+proc chain_count {behind} {
+  set best 0
+  for {set count 1} {$count <= 6} {incr count} {
+    if {abs($behind - [chain_delay $count]) < abs($behind - [chain_delay $best])} { set best $count }
+  }
+  return $best
+}
 
 proc tree_registers {net} {
   set names {}
@@ -130,9 +148,25 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [get_pins [$inst getName]/clk]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  lappend tile_times [expr {[sta::time_sta_ui [dict get $times clk $corner]] + $tile_insertion}]
+  dict set tile_times [$inst getName] [expr {[sta::time_sta_ui [dict get $times clk $corner]] + $tile_insertion}]
 }
-set target [expr {[tcl::mathop::+ {*}$tile_times] / [llength $tile_times]}]
+set target [expr {[tcl::mathop::+ {*}[dict values $tile_times]] / [dict size $tile_times]}]
+
+# The tiles themselves: in turriff_qr_route_4 their registers lay from
+# 743.4 ps (u_tile0) to 818.6 ps (u_tile4) at SS after this balance, and
+# the trees that had been brought to the mean of 788 ps stood 85 ps after
+# u_tile0's registers; u_tile0's outputs into col[0]'s hold registers then
+# missed hold by 10.8 ps in the flat timing across the hierarchy. A tile
+# early by a chain's worth takes the chain ahead of its clock pin, and the
+# trees are then brought to the tiles' new mean.
+set tile_counts {}
+dict for {name time} $tile_times {
+  set count [chain_count [expr {$target - $time}]]
+  if {$count} { dict set tile_counts $name $count }
+}
+set target [expr {[tcl::mathop::+ {*}[lmap {name time} $tile_times {
+  expr {$time + ([dict exists $tile_counts $name] ? [chain_delay [dict get $tile_counts $name]] : 0.0)}
+}]] / [dict size $tile_times]}]
 
 set arrival [register_arrivals clk $corner]
 set sums {}
@@ -145,9 +179,8 @@ utl::info FLW 9065 "routed trees from [format %.1f [tcl::mathfunc::min {*}[dict 
 # buffers for each tree
 set counts {}
 dict for {label mean} $means {
-  set behind [expr {$target - $mean}]
-  if {$behind < 15} continue
-  dict set counts $label [expr {min(6, max(1, int(round($behind / $step))))}]
+  set count [chain_count [expr {$target - $mean}]]
+  if {$count} { dict set counts $label $count }
 }
 
 # axi_aclk: the mean delay that its crossing registers gain
@@ -160,11 +193,11 @@ if {[llength $crossing]} {
   set gained 0.0
   foreach name $crossing {
     if {[dict exists $owner $name] && [dict exists $counts [dict get $owner $name]]} {
-      set gained [expr {$gained + [dict get $counts [dict get $owner $name]] * $step}]
+      set gained [expr {$gained + [chain_delay [dict get $counts [dict get $owner $name]]]}]
     }
   }
   set gained [expr {$gained / [llength $crossing]}]
-  set axi_count [expr {int(round($gained / $step))}]
+  set axi_count [chain_count $gained]
   utl::info FLW 9067 "[llength $crossing] registers of clk exchange data with axi_aclk and gain [format %.1f $gained] ps, axi_aclk takes $axi_count buffers"
 }
 
@@ -186,6 +219,17 @@ dict for {label count} $counts {
     incr added
   }
   utl::info FLW 9066 "$label: [format %.1f [expr {$target - [dict get $means $label]}]] ps early, $count buffers"
+}
+dict for {name count} $tile_counts {
+  set pin [[$block findInst $name] findITerm clk]
+  set net [$pin getNet]
+  set loads [list $pin]
+  for {set k 0} {$k < $count} {incr k} {
+    set net [delay_stage $block $delay_master $net $loads eco_clock_delay_$added]
+    set loads {}
+    incr added
+  }
+  utl::info FLW 9069 "$name: [format %.1f [expr {$target - [dict get $tile_times $name]}]] ps before the new mean, $count buffers"
 }
 set axi_root [[$block findBTerm axi_aclk] getNet]
 for {set k 0} {$k < $axi_count} {incr k} {

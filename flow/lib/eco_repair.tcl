@@ -79,11 +79,26 @@ repair_design -slew_margin 20 -cap_margin 10 -verbose
 # turriff_qr_route_4 stopped with an error (RSZ-0060) at -23.2 ps, on the
 # scan inputs of registers whose trees the clock balance had delayed; the
 # buffers that it has put in by then are kept.
+# The shift paths are repaired too, with scan_en free, as in the clock
+# stage: held at 0 here, the repair of turriff_qr_route_4 timed func only and
+# its sign-off missed hold in shift by 51.0 ps at SS, at scan_in[20] into
+# col[0]'s hold registers, whose gated tree the clock balance had delayed.
+# The hold checks of func and shift differ only in the case of scan_en
+# (same uncertainty, derates and input delays of 0 ps at the same means).
+set scan_en [get_ports -quiet scan_en]
+if {[llength $scan_en]} {
+  unset_case_analysis $scan_en
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 9073 "hold [format %.1f $hold] ps with scan_en free"
+}
 if {$hold < 0} {
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
                 -max_buffer_percent 4 -verbose} message]} {
     utl::warn FLW 9072 "hold repair stopped: $message"
   }
+}
+if {[llength $scan_en]} {
+  set_case_analysis 0 $scan_en
 }
 foreach net $over_blocks {
   $net setDoNotTouch 0

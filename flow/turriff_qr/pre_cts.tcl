@@ -283,11 +283,16 @@ foreach inst $trunk_cells {
 }
 
 # trunk wires
-# Triple width cuts the trunk's resistance and double spacing keeps
+# Triple width cuts the trunk's resistance and wide spacing keeps
 # neighbours' coupling off it. The deck bars M6 and M7 wires of an even
 # multiple of the minimum width (38 markers with double width in
-# turriff_qr_route_3).
-create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
+# turriff_qr_route_3). The technology's spacing table asks 0.072 um beside
+# a wire wider than 0.033 um on M6 and M7, more than double spacing
+# (0.064 um): the router kept 0.064 um to the trunk, and the sign-off of
+# turriff_qr_route_4 found three such gaps on M6 (Metal Spacing, gap 0.064
+# um between clock_feed_2_net or clock_trunk_2_3_net and a neighbour). The
+# rule's spacing is therefore triple (0.096 um).
+create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *3 M7 *3}
 foreach net $trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
   $net setDoNotTouch 1
@@ -298,4 +303,10 @@ set roots {}
 foreach net $leaf_nets { lappend roots [$net getName] }
 foreach gate $gates { lappend roots [[[$gate findITerm GCLK] getNet] getName] }
 lappend roots [[[$block findBTerm axi_aclk] getNet] getName]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $roots]]
+# Sinks are clustered within 50 um and long tree wires are buffered every
+# 80 um: in turriff_qr_route_4 a leaf of clock_channel_2's tree drove 11
+# registers over 158 by 71 um from one BUFx24 (clkbuf_2_2__f, x 320 to 479
+# um, y 95 to 166 um), and 7 clock pins of u_norm/u_recip reached 178.6 ps
+# of slew at TT against 60 ps.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 80 -clk_nets [join $roots]]
