@@ -283,16 +283,14 @@ foreach inst $trunk_cells {
 }
 
 # trunk wires
-# Triple width cuts the trunk's resistance and wide spacing keeps
-# neighbours' coupling off it. The deck bars M6 and M7 wires of an even
-# multiple of the minimum width (38 markers with double width in
-# turriff_qr_route_3). The technology's spacing table asks 0.072 um beside
-# a wire wider than 0.033 um on M6 and M7, more than double spacing
-# (0.064 um): the router kept 0.064 um to the trunk, and the sign-off of
-# turriff_qr_route_4 found three such gaps on M6 (Metal Spacing, gap 0.064
-# um between clock_feed_2_net or clock_trunk_2_3_net and a neighbour). The
-# rule's spacing is therefore triple (0.096 um).
-create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *3 M7 *3}
+# Triple width cuts the trunk's resistance. The deck bars M6 and M7 wires of
+# an even multiple of the minimum width (38 markers with double width in
+# turriff_qr_route_3). The rule sets no spacing, so that the technology's
+# spacing table holds beside the wide wire (0.072 um beside a wire wider than
+# 0.033 um). With double spacing (0.064 um) in the rule, the router kept
+# 0.064 um, and the sign-off of turriff_qr_route_4 found three such gaps on
+# M6. A rule spacing above 0.064 um stops global routing with GRT-0228.
+create_ndr -name clock_trunk -width {M6 *3 M7 *3}
 foreach net $trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
   $net setDoNotTouch 1
