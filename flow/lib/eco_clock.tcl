@@ -239,16 +239,24 @@ for {set k 0} {$k < $axi_count} {incr k} {
 utl::info FLW 9068 "$added clock delay buffers"
 
 set touched {}
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name]} {
     $inst setPlacementStatus LOCKED
     continue
   }
+  lappend placed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
+}
+# The new and resized cells keep two sites from their neighbours. Abutted
+# to a routed register, a delay buffer of the clock balance took the access
+# of its SE pin and stopped the router with DRT-1231 in turriff_qr_route_5.
+foreach inst $placed {
+  dpl::set_padding_inst $inst 2 2
 }
 detailed_placement -max_displacement {300 120}
 foreach inst [$block getInsts] {

@@ -105,6 +105,7 @@ foreach net $over_blocks {
 }
 
 set touched {}
+set placed {}
 set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -112,11 +113,18 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     continue
   }
+  lappend placed $inst
   if {![dict exists $masters $name]} { incr added }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
+}
+# The new and resized cells keep two sites from their neighbours. Abutted
+# to a routed register, a delay buffer of the clock balance took the access
+# of its SE pin and stopped the router with DRT-1231 in turriff_qr_route_5.
+foreach inst $placed {
+  dpl::set_padding_inst $inst 2 2
 }
 # A buffer on a wire over a tile lands 70 um from the nearest row, beyond
 # the placer's default reach of 100 rows.
