@@ -40,6 +40,52 @@ proc leaf_buffers {net} {
 set dbu [$block getDbUnitsPerMicron]
 set span [expr {45 * $dbu}]
 
+# supply strap pairs over the rows
+# A chain buffer draws more current than any other cell of the tile, and
+# the thin rails carry it to the nearest M5 pair. In qr_tile_route_6 the
+# worst static drop (0.626% on VSS) stood at sram_clkbuf_4_2, 5 um from
+# the nearest pair with a via, and with the straps moved off the macro
+# edges it stood at sram_clkbuf_5_1 (0.629%), 4.5 um from one. Each buffer
+# is therefore centred under the nearest pair that has rows beneath it.
+set strap_x {}
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      dict set strap_x $name [expr {([$box xMin] + [$box xMax]) / 2}] 1
+    }
+  }
+}
+set ::pair_centers {}
+foreach power [dict keys [dict get $strap_x VDD]] {
+  foreach ground [dict keys [dict get $strap_x VSS]] {
+    if {abs($power - $ground) < $dbu / 2} { lappend ::pair_centers [expr {($power + $ground) / 2}] }
+  }
+}
+set ::row_boxes [lmap row [$block getRows] { $row getBBox }]
+
+proc under_pair {x y width} {
+  set best $x
+  set best_distance ""
+  foreach center $::pair_centers {
+    set left [expr {$center - $width / 2}]
+    set covered 0
+    foreach box $::row_boxes {
+      if {[$box xMin] <= $left && [$box xMax] >= $left + $width && [$box yMin] <= $y && [$box yMax] > $y} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} continue
+    set distance [expr {abs($left - $x)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $left
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc build_chain {sram input master index span} {
   set block [ord::get_db_block]
   set driver [[$input getFirstOutput] getInst]
@@ -60,6 +106,7 @@ proc build_chain {sram input master index span} {
       set y [expr {$y0 + ($y1 > $y0 ? $along - $across : $across - $along)}]
     }
     set buffer [odb::dbInst_create $block $master "sram_clkbuf_${index}_$stage"]
+    set x [under_pair [expr {int($x)}] [expr {int($y)}] [$master getWidth]]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net

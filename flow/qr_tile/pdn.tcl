@@ -10,7 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# The offset puts both straps of a pair over the rows or both off them at
+# every edge of the rows beside the macros (rows from 18.9 to 40.716, 59.616
+# to 69.39 and 107.244 to 129.006 um). At 1.5 um the VSS strap at 18.72 um
+# lay west of the rows east of u_mem_p0 and took no via, and the sign-off of
+# qr_tile_route_6 read 0.626% of static drop on VSS at the SRAM clock
+# buffer beside it; at 1.9 um the pairs at those edges stand at 19.12,
+# 40.72 (off the rows), 62.32, 67.72, 105.52 (off), 110.92 and 127.12 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
