@@ -226,52 +226,48 @@ covers it.
 
 ``make check-handoff`` also times each view on its ports in a session of its
 corner (``tests/checks/model_ports.tcl``) and gives the worst slack at the
-inputs and outputs, counted from the mean arrival. The table compares the
-views of run ``handoff_1``, written from the databases before the release, with
-the levels' sign-off runs of that time, in ps. The comparison was not run on
-the release views.
+inputs and outputs, counted from the mean arrival. The tile's views of run
+``signoff_make_2`` were set against the same routed tile, timed with its SPEF
+and the ``func`` constraints in a session of each corner. Those full-run
+figures equal the port rows of that run's sign-off timing. The table gives
+both, in ps.
 
-========  ======  ===================  =================  ==================  ================
-level     corner  input setup          input hold         output setup        output hold
-                  (sign-off / view)    (sign-off / view)  (sign-off / view)   (sign-off / view)
-========  ======  ===================  =================  ==================  ================
-tile      SS      11.9 / 49.0          75.3 / 121.7       188.1 / 157.3       88.7 / 99.3
-tile      TT      118.6 / 146.4        43.0 / 76.8        274.9 / 252.2       52.5 / 57.2
-tile      FF      180.7 / 202.8        23.4 / 49.9        325.5 / 307.9       31.2 / 33.9
-top       SS      12.3 / 134.1         -13.7 / 98.4       291.9 / 224.0       52.6 / 38.5
-top       TT      128.8 / 226.5        -27.0 / 60.9       402.4 / 348.8       22.6 / 8.6
-top       FF      175.5 / 259.3        -32.4 / 39.7       459.0 / 414.9       4.0 / -8.3
-========  ======  ===================  =================  ==================  ================
+======  ======================  ======================  ======================  ======================
+corner  input setup             input hold              output setup            output hold
+        (full run / view)       (full run / view)       (full run / view)       (full run / view)
+======  ======================  ======================  ======================  ======================
+SS      38.6 / 74.8             53.2 / 102.5            224.5 / 191.0           112.7 / 123.1
+TT      146.1 / 171.9           31.9 / 65.7             296.2 / 273.2           73.1 / 79.3
+FF      206.3 / 227.7           12.7 / 40.8             330.3 / 311.9           50.6 / 54.2
+======  ======================  ======================  ======================  ======================
 
-On the release views ``make check-handoff`` gave the following worst slacks at
-the ports, in ps. They were not yet set against the release run's port paths.
+The views are pessimistic at output setup and optimistic everywhere else, by
+21 to 49 ps at the inputs and 4 to 10 ps at output hold. The requirement that
+each view times its level within the figures of the full run is therefore not
+met, and input paths of the tile must be judged from the tile's own sign-off
+until the views are rewritten. At SS the gap is made up of four terms, each
+separated path by path:
 
-========  ======  ============  ==========  =============  ===========
-level     corner  input setup   input hold  output setup   output hold
-========  ======  ============  ==========  =============  ===========
-tile      SS      77.9          98.5        186.9          120.9
-tile      TT      174.6         62.6        271.7          77.4
-tile      FF      230.1         40.7        312.1          52.3
-top       SS      141.0         108.1       179.0          86.0
-top       TT      275.0         86.6        318.5          49.8
-top       FF      334.5         61.8        390.2          29.3
-========  ======  ============  ==========  =============  ===========
+==========================================  ===========  ==========  ============  ===========
+term (SS, ps, view minus full run)          input setup  input hold  output setup  output hold
+==========================================  ===========  ==========  ============  ===========
+clock pin driver, present in full run only  5.1          5.0         -0.7          -0.5
+port delays from one register, not mean     21.8         21.7        -21.8         -21.7
+clock gate enable check missing in view     9.3
+hold arcs written without derate                         22.6
+cell derate applied again to output arcs                             -12.4         31.6
+total                                       36.2         49.3        -33.5         10.4
+==========================================  ===========  ==========  ============  ===========
 
-In the earlier table, the tile's sign-off figures are from ``signoff_tile_5`` and the top's from
-``signoff_top_2`` (*18 um strip*), on the same databases as the views. The
-views are pessimistic at the outputs for setup, but not at the inputs. The
-tile's views read 22 to 46 ps more slack at their inputs, and the top's 84 to
-122 ps more, so the top's view shows the input hold misses of its sign-off run
-as met. Until this is resolved, the views do not time the levels within the
-figures of their full runs, and input paths of the block must be judged from
-the block's own sign-off.
-
-Part of the gap lies in the view itself. The tile's final netlist, timed at SS
-in the view's own frame (clock pin as reference, clocks propagated), reads
-12.0 ps less input setup slack, 21.3 ps less input hold slack and 30.3 ps less
-output hold slack than the view, and 11 ps more output setup slack. That
-session was run once by hand and is not kept as a check. The rest comes from
-the reference: the sign-off counts from the arrival of one register near the
-mean, with the derates on its clock path, and the view from the mean without
-them. The gap grows with the clock latency, which is about three times higher
-in the top.
+The reference term comes from how the budgets are counted. The sign-off
+launches and captures the port delays at one register's late or early clock
+arrival, while a view counts from the mean of the two (276.3 and 232.8 ps
+against 254.5 ps at SS). The other three terms belong to the views. The worst
+full-run input path ends at the enable of a lane's clock gate, which no setup
+arc of the view covers. The hold arc of ``rst_n`` (146.7 ps) equals the
+worst hold path timed without derates, and the derated path needs 166.6 ps. A Liberty arc has one
+table for early and late, so the ``func`` derates scale it once more in the
+timing of the view. At TT and FF only the reference term was measured (16 ps
+and 13 ps), and the rest is not attributed. The top's views were not compared
+on this run. The full-run sessions and the separation of terms were run by
+hand and are not kept as a check.
