@@ -274,6 +274,44 @@ estimate_parasitics -placement
 # enable tree is repaired with scan_en free.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
+
+# drivers of nets over the tiles
+# A net from the far row crosses a near tile, about 140 um with no row on
+# the way, and the estimate undercounts its route. In turriff_qr_route_4 the
+# BUFx3 buffers in the channel that drive such nets into col[3]'s hold
+# registers gave 0.49 to 0.62 ns of slew at SS (23 pins over 0.32 ns) on
+# nets that also run 74 um sideways, and the ECO leaves nets over a tile as
+# routed. A buffer that drives a net over a tile longer than 150 um (a tile
+# is 136 um high) is therefore raised to BUFx12f here; in the placed top of
+# turriff_qr_route_4 that rule takes 385 buffers.
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set margin [expr {5 * [$block getDefUnits]}]
+  lappend tile_boxes [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+    [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+}
+set raised 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[$inst isDoNotTouch] || ![regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive vt]} continue
+  if {$drive >= 12} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] <= 150 * [$block getDefUnits]} continue
+  foreach inner $tile_boxes {
+    lassign $inner x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+      incr raised
+      break
+    }
+  }
+}
+utl::info FLW 9121 "$raised buffers driving nets over the tiles raised to BUFx12f"
 estimate_parasitics -placement
 
 # setup at both corners, in func
