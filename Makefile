@@ -271,8 +271,9 @@ turriff_qr-gds: $(TOP)/results/6_final.gds
 .PHONY: handoff check-handoff qr_tile-model-ports turriff_qr-model-ports
 handoff: qr_tile-handoff turriff_qr-handoff
 
-# Each Liberty view is timed on its ports in a session of its own corner, and
-# the hand-off folders are searched for the withdrawn SRAM shape.
+# Each Liberty view is timed on its ports in a session of its own corner, the
+# hand-off folders are searched for the withdrawn SRAM shape, and the tile's
+# views are set against its full run.
 qr_tile-model-ports: $(TILE)/handoff/stamp
 	for corner in slow typical fast; do \
 	  $(call orfs,qr_tile) run RUN_SCRIPT=$(CURDIR)/tests/checks/model_ports.tcl RUN_LOG_NAME_STEM=6_model_ports_$$corner \
@@ -288,6 +289,7 @@ turriff_qr-model-ports: $(TOP)/handoff/stamp
 check-handoff: handoff qr_tile-model-ports turriff_qr-model-ports
 	tests/checks/withdrawn.sh $(TILE)/handoff
 	tests/checks/withdrawn.sh $(TOP)/handoff
+	tests/checks/view_ports.sh qr_tile --out $(BUILD)/view_ports/qr_tile
 
 # whole sign-off: both levels to GDS, the tile's hand-off views, then the
 # sign-off command and the project's own checks

@@ -226,48 +226,124 @@ covers it.
 
 ``make check-handoff`` also times each view on its ports in a session of its
 corner (``tests/checks/model_ports.tcl``) and gives the worst slack at the
-inputs and outputs, counted from the mean arrival. The tile's views of run
-``signoff_make_2`` were set against the same routed tile, timed with its SPEF
-and the ``func`` constraints in a session of each corner. Those full-run
-figures equal the port rows of that run's sign-off timing. The table gives
-both, in ps.
+inputs and outputs, counted from the mean arrival.
 
-======  ======================  ======================  ======================  ======================
-corner  input setup             input hold              output setup            output hold
-        (full run / view)       (full run / view)       (full run / view)       (full run / view)
-======  ======================  ======================  ======================  ======================
-SS      38.6 / 74.8             53.2 / 102.5            224.5 / 191.0           112.7 / 123.1
-TT      146.1 / 171.9           31.9 / 65.7             296.2 / 273.2           73.1 / 79.3
-FF      206.3 / 227.7           12.7 / 40.8             330.3 / 311.9           50.6 / 54.2
-======  ======================  ======================  ======================  ======================
+``tests/checks/view_ports.sh LEVEL`` sets each timing view against the full
+run of the same block: the routed database timed with its SPEF and the
+``func`` constraints, with the clocks propagated and the clock gating checks
+on. Each corner takes two sessions, one for the full run and one for the view
+in a wrapper of its own ports, because OpenSTA stops when a second design is
+linked in one session. Both sessions read the constraints while the clocks are
+still ideal, so every port delay counts from the clock pin, and neither puts a
+driver on a clock pin. The comparison therefore carries neither the budget
+reference (the sign-off counts the port delays from one register near the
+mean, 21.8 ps at SS in ``signoff_make_2``) nor the clock pin driver (5 ps in
+the same run), which the level above supplies. For every port and edge the check takes the
+worst setup and hold slack in both sessions and fails where the view has no
+check that the full run has, or where its slack is larger by more than
+1.0 ps. The printed slacks are shifted by the full run's mean arrival, the
+same in both columns, so that they read as the budgets count.
 
-The views are pessimistic at output setup and optimistic everywhere else, by
-21 to 49 ps at the inputs and 4 to 10 ps at output hold. The requirement that
-each view times its level within the figures of the full run is therefore not
-met, and input paths of the tile must be judged from the tile's own sign-off
-until the views are rewritten. At SS the gap is made up of four terms, each
-separated path by path:
+The tolerance covers what the two sessions can't share. The port delays, the
+input driver and the output load are the same in both, but the view's input is
+a lumped capacitance where the full run drives the routed net. In the runs
+below that difference is 0.4 ps at most, at input hold, and 0.6 ps on the
+check case.
 
-==========================================  ===========  ==========  ============  ===========
-term (SS, ps, view minus full run)          input setup  input hold  output setup  output hold
-==========================================  ===========  ==========  ============  ===========
-clock pin driver, present in full run only  5.1          5.0         -0.7          -0.5
-port delays from one register, not mean     21.8         21.7        -21.8         -21.7
-clock gate enable check missing in view     9.3
-hold arcs written without derate                         22.6
-cell derate applied again to output arcs                             -12.4         31.6
-total                                       36.2         49.3        -33.5         10.4
-==========================================  ===========  ==========  ============  ===========
+The check's bad input is a block of 13 cells (``tests/cases/checks/view_raw.sh``)
+whose view is written by ``write_timing_model`` alone. The check fails on it
+at every port::
 
-The reference term comes from how the budgets are counted. The sign-off
-launches and captures the port delays at one register's late or early clock
-arrival, while a view counts from the mean of the two (276.3 and 232.8 ps
-against 254.5 ps at SS). The other three terms belong to the views. The worst
-full-run input path ends at the enable of a lane's clock gate, which no setup
-arc of the view covers. The hold arc of ``rst_n`` (146.7 ps) equals the
-worst hold path timed without derates, and the derated path needs 166.6 ps. A Liberty arc has one
-table for early and late, so the ``func`` derates scale it once more in the
-timing of the view. At TT and FF only the reference term was measured (16 ps
-and 13 ps), and the rest is not attributed. The top's views were not compared
-on this run. The full-run sessions and the separation of terms were run by
-hand and are not kept as a check.
+  FAIL view_optimism slow din hold_fall: view 69.3 ps, full run 57.5 ps
+  FAIL view_optimism slow flag hold_rise: view 126.4 ps, full run 107.3 ps
+  view_ports slow: 16 checks optimistic by more than 1.0 ps
+
+What ``write_timing_model`` does was measured on that block and, in run
+``wtm_release_2_slow``, on the final tile of the release build ``release_2``
+at SS:
+
+- It takes no ``set_timing_derate`` into any arc. The model is the same with
+  and without the derates, and each of the tile's 568 setup and hold arcs
+  equals the underated requirement of the worst check from its input, counted
+  from the port, within 0.005 ps. The level above derates only delay arcs, so
+  every constraint arc was short by the derates of its paths, by up to 25.9 ps
+  (hold of ``din_data[42]``).
+- The clock gating checks are covered. The worst input setup check of the
+  full run is the enable of a lane's clock gate (``rst_n`` to
+  ``u_lane1/u_hold_gate/u_icg/ENA``), and the setup arc of ``rst_n``
+  (119.9 ps) equals that check's underated requirement. Its gap to the
+  derated check (132.3 ps) is the missing derate, and not a missing arc.
+- An output arc has one table, filled from the late paths, so the early paths
+  of the level above were timed on late delays. In trials on edited copies of
+  a model, OpenSTA kept the first of two plain arcs between the same pins and
+  ignored an OCV derate group, and it took the late and the early arc of two
+  modes for setup and hold. A second table therefore needs a cell mode.
+- Once the session has timed the block, which the mean arrival and the port
+  references did before the model was written, every output arc comes out
+  14 ps longer on the check case. The model also leaves the port nets without
+  their parasitics for the rest of the session.
+- The level above reads an output table at its load plus the pin's
+  capacitance. In run ``view_ports_release_2_grt`` (the tile of
+  ``release_2`` after global routing, with the global route's parasitics as
+  its SPEF) this left the outputs behind long wires up to 2.0 ps short of
+  their full-run arrival.
+
+``flow/lib/abstract.tcl`` now times the block first and writes the model
+after. Each input's setup and hold arcs are raised to the block's own worst
+check from that input and edge, timed with the derates and the clock gating
+checks, and an arc is added for a check that has none. No constraint arc is
+lowered. Each clock to output arc is written twice under the cell's mode
+``delay``: the ``late`` table at the block's underated late arrival and the
+``early`` table at its early arrival, both at the SDC's load and the pin's
+capacitance. Both modes must stay enabled at the level above, which is the
+default, so that setup takes the late arc and hold the early one. The session
+log gives the count and the largest change (``FLW-9076``, ``FLW-9077``). A
+corner's session took 142 to 149 s on the tile with two threads.
+
+The final tile of ``release_2`` was compared at each corner. The views
+``before`` are those that ``release_2`` handed over, and the views ``after``
+were written by the present script from the same database in run
+``views_release_2_after``. They were checked in runs
+``view_ports_release_2_before`` and ``view_ports_release_2_after``. The
+figures are worst slacks in ps. The last column is the largest excess of a
+view's slack over the full run's at any one port and edge, so a positive
+figure is optimistic. Every figure rests on the typical-only SRAM model, so
+all are estimates.
+
+======  ============  ========  ======  ======  ====================
+corner  check         full run  before  after   most optimistic,
+                                                before / after
+======  ============  ========  ======  ======  ====================
+SS      input setup   52.1      61.3    48.9    23.0 / -1.2
+SS      input hold    60.7      82.3    61.1    26.1 / 0.4
+SS      output setup  202.1     188.9   202.1   -8.6 / 0.0
+SS      output hold   93.5      125.3   93.5    38.0 / 0.0
+TT      input setup   153.9     161.4   151.7   16.6 / -0.9
+TT      input hold    43.6      60.2    43.8    18.9 / 0.2
+TT      output setup  280.3     272.4   280.3   -6.1 / 0.0
+TT      output hold   58.7      81.2    58.7    26.9 / 0.0
+FF      input setup   211.7     218.3   210.0   13.0 / -0.6
+FF      input hold    30.7      43.7    30.8    14.7 / 0.1
+FF      output setup  324.7     319.1   324.7   -4.5 / 0.0
+FF      output hold   38.7      55.5    38.7    20.2 / 0.0
+======  ============  ========  ======  ======  ====================
+
+Before, 786 checks at each corner were optimistic by more than 1.0 ps, and
+the check failed. After, none was, and it passed at all three corners::
+
+  view_ports slow input_hold   full    60.7 (rst_n) view    61.1 (rst_n) most optimistic by 0.4
+  PASS view_ports slow 252 ports, no view optimistic by more than 1.0 ps
+
+The views stay pessimistic at input setup by up to 1.2 ps, because a setup arc
+counts from the port and the level above adds its driver once more.
+
+Still open:
+
+- The top's views are written by the same script and have not been compared.
+  With about 1,200 ports, the searches per port add to each corner's session
+  a time that has not been measured.
+- An output table is moved by one offset, found at the SDC's 4 fF load. At
+  other loads it keeps the slope that ``write_timing_model`` gave it.
+- A tool at the level above that ignores cell modes takes the first arc,
+  the late one, for hold as well, and is optimistic at output hold as before.
+- ``view_ports.sh`` is not part of ``make check-handoff``.

@@ -1,0 +1,22 @@
+module view_block (clk, rst_n, enable, din, dout, flag);
+  input clk;
+  input rst_n;
+  input enable;
+  input din;
+  output dout;
+  output flag;
+  wire clk_1, clk_2, clk_3, gated_clk, enable_d, din_1, din_2, din_d, rst_d, held, flagged;
+  BUFx4_ASAP7_75t_R u_clk_0 (.A(clk), .Y(clk_1));
+  BUFx4_ASAP7_75t_R u_clk_1 (.A(clk_1), .Y(clk_2));
+  BUFx4_ASAP7_75t_R u_clk_2 (.A(clk_2), .Y(clk_3));
+  OR2x2_ASAP7_75t_R u_open (.A(enable), .B(rst_d), .Y(enable_d));
+  INVx2_ASAP7_75t_R u_rst (.A(rst_n), .Y(rst_d));
+  ICGx1_ASAP7_75t_R u_gate (.CLK(clk_2), .ENA(enable_d), .SE(1'b0), .GCLK(gated_clk));
+  BUFx2_ASAP7_75t_R u_din_0 (.A(din), .Y(din_1));
+  BUFx2_ASAP7_75t_R u_din_1 (.A(din_1), .Y(din_2));
+  BUFx2_ASAP7_75t_R u_din_2 (.A(din_2), .Y(din_d));
+  DFFHQNx1_ASAP7_75t_R u_held (.CLK(gated_clk), .D(din_d), .QN(held));
+  DFFHQNx1_ASAP7_75t_R u_flag (.CLK(clk_3), .D(rst_d), .QN(flagged));
+  BUFx2_ASAP7_75t_R u_dout (.A(held), .Y(dout));
+  BUFx2_ASAP7_75t_R u_flag_out (.A(flagged), .Y(flag));
+endmodule
