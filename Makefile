@@ -9,7 +9,10 @@ OPENROAD := openroad -threads $(NUM_CORES) -exit -no_init
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 
-orfs = $(MAKE) -C $(FLOW_HOME) \
+# The flow's goals of one stage run in order, also under make -j: with the
+# jobserver passed down, the timing repair after placement started before the
+# placement that it reads.
+orfs = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) \
   RESULTS_DIR=$(BUILD)/$(1)/results \
