@@ -54,6 +54,12 @@ step scan_shift_top python3 tests/checks/scan_shift.py --work build/scan_sim/tur
 step flat_timing tests/checks/flat_timing.sh
 wait $top_signoff
 
+# The sign-off loads each tile's current at one node, so the top's share of
+# the drop at the tile pins is judged by the project's own grid model.
+step grid_drop_top openroad -python -no_init -exit tests/checks/grid_drop.py turriff_qr $top/6_final.odb \
+    --bumps signoff/turriff_qr.bumps.toml --tile-report build/signoff/qr_tile/report.json \
+    --instances build/signoff/turriff_qr/power/instances.tsv
+
 passed=$(grep -l pass "$out"/status/* | wc -l)
 failed=$(grep -l fail "$out"/status/* | wc -l)
 for file in $(grep -l fail "$out"/status/*); do

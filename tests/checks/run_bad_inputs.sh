@@ -84,6 +84,7 @@ convert qr_tile_macro_offgrid --grid 2
 for name in base pin_east stream_west pin_order wide_channel third_row mixed_chain wrong_tile open_channels; do
   convert "turriff_qr_$name" --lef "$cases/qr_tile_standin.lef"
 done
+convert grid_top --lef "$cases/grid_tile.lef"
 rm -rf "$out/withdrawn_odb"
 mkdir -p "$out/withdrawn_odb"
 if ! $openroad_python "$cases/make_odb.py" "$cases/withdrawn_odb.def" "$out/withdrawn_odb/qr_tile.odb" \
@@ -164,6 +165,27 @@ expect_fail scan_top_crossed scan_chain_0 scan top_crossed "$cases/scan_top_cros
 expect_fail scan_top_long chain_lengths scan top_long "$cases/scan_top_long.v" "$cases/scan_tile.v"
 expect_fail scan_top_no_tile scan_shift scan top_no_tile "$cases/scan_top.v"
 expect_fail scan_missing scan_shift scan missing "$cases/no_such.v"
+
+# static drop of the top's grid
+grid_drop() {
+  $openroad_python tests/checks/grid_drop.py turriff_qr "$@"
+}
+grid_inputs=(--tile-mw 4 --instances "$cases/grid_instances.tsv")
+expect_pass grid_good grid_drop "$out/grid_top.odb" "${grid_inputs[@]}" --bumps "$cases/grid_good.bumps.toml"
+expect_fail grid_corner drop_VDD grid_drop "$out/grid_top.odb" "${grid_inputs[@]}" --bumps "$cases/grid_corner.bumps.toml"
+expect_fail grid_no_power instances grid_drop "$out/grid_top.odb" --tile-mw 4 --bumps "$cases/grid_good.bumps.toml"
+expect_fail grid_missing database grid_drop "$out/no_such.odb" "${grid_inputs[@]}" --bumps "$cases/grid_good.bumps.toml"
+
+# view timing
+if tests/cases/checks/view_raw.sh "$out/view_raw" > "$out/view_raw.log" 2>&1; then
+  expect_fail view_raw view_optimism tests/checks/view_ports.sh view_block --design view_block \
+    --config flow/qr_tile/config.mk --views "$out/view_raw" --odb "$out/view_raw/view_block.odb" \
+    --spef "$cases/view_block.spef" --sdc "$cases/view_block.sdc" --corners slow --out "$out/view_raw/check"
+else
+  echo "WRONG view_raw: the case could not be generated (see $out/view_raw.log)"
+  wrong=$((wrong + 1))
+fi
+expect_fail view_missing view_ports tests/checks/view_ports.sh qr_tile --odb "$out/no_such.odb"
 
 if [ "$wrong" -ne 0 ]; then
   echo "$wrong cases went wrong"
