@@ -22,3 +22,4 @@ turriff_qr_route_3,turriff_qr,routed and signed off (6_final; 3 router violation
 turriff_qr_route_4,turriff_qr,routed and signed off (6_final; 0 router violations; ECO of 1046 + 599 Vt swaps, 26 clock delay and 2167 hold buffers),3.6,0.0,15.0,0.8,0 (global route),3 sign-off routing; 0 deck,,194987,,65723,0.9,2026-12-24,c299384
 qr_tile_route_6,qr_tile,routed and signed off by make (6_final; signoff_make_2),2.5,0.0,32.5,9.8,,0 router; 0 deck,3922,19565,56.3,30745,0.5,2026-12-24,c299384
 qr_tile_route_7,qr_tile,routed and signed off (6_final; tile part of tests/signoff.sh; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-24,e8d8134
+release_2 tile,qr_tile,routed and signed off by make from a clean checkout (6_final; tile part of tests/signoff.sh and --release both SIGNOFF PASS; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-24,4e92f81
