@@ -71,9 +71,9 @@ that the port budgets allow, so this is an open miss. ``axi_aclk`` is
 balanced to the top's registers that cross to it, not to the mean of
 ``clk``.
 
-The tile's mean arrival at its registers is 295.0 ps at SS, 217.9 ps at TT
-and 174.2 ps at FF in its sign-off run, and 255.4, 196.8 and 161.5 ps in its
-views.
+The tile's mean arrival at its registers is 293.6 ps at SS, 217.7 ps at TT
+and 174.5 ps at FF in the tile's sign-off of build ``release_2``, and 256.6,
+197.9 and 162.4 ps in its views, which leave out the clock pin's driver.
 
 Port budgets
 ------------
