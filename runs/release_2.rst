@@ -52,8 +52,9 @@ found them optimistic by 0.4 ps at most, at input hold at SS::
 
   PASS view_ports slow 252 ports, no view optimistic by more than 1.0 ps
   PASS view_ports typical 252 ports, no view optimistic by more than 1.0 ps
-  PASS view_ports fast 252 ports, no view optimistic by more than 1.0 ps The comparison is in the integration notes, under the checks
-on the views.
+  PASS view_ports fast 252 ports, no view optimistic by more than 1.0 ps
+
+The comparison is in the integration notes, under the checks on the views.
 
 Top
 ---
@@ -69,3 +70,39 @@ make now runs its goals in order (commit 3bc6cbf). The top was then started
 again at that commit, after the tile's new views, so that the top is built on
 views that are not optimistic. Its synthesis and floorplan were kept, since
 the tile's abstract did not change.
+
+The clock stage built the trunk (26 trunk and leaf buffers, 8 clock gates at
+their taps), put 55 delay buffers at the roots of the leaf trees to bring
+them from 525.8 to 646.5 ps up to the tiles' registers at 685.9 ps, and
+raised 513 buffers of nets over the tiles to BUFx12f. Its own timing, with
+the ``func`` constraints and placement parasitics, read::
+
+  worst slack max -36.09
+  worst slack min 14.53
+  [INFO FLW-9091] slow: mean arrival clk 688.6 ps, axi_aclk 715.7 ps
+  [INFO FLW-9091] fast: mean arrival clk 405.6 ps, axi_aclk 374.0 ps
+
+Hold repair in the clock stage started at -102.7 ps on 1,435 endpoints, most
+of them registers of the distributor fed by the tiles, and put in 3,918 hold
+buffers. The tile's views now give the early clock to output delay for hold,
+where the earlier views gave the late one, so these paths are shorter than
+the top saw before by up to 38 ps. The repair stopped at -82.3 ps on
+``scan_out[18]`` under the flow's constraints, where ``scan_en`` is free. A
+session of its own at FF on the same database found that output's hold met
+by 59.0 ps (placement parasitics), so the figure is left to the sign-off.
+
+Global routing ended with no overflow (667,159 um of wire). Detailed routing
+was still in its second round when this record was written.
+
+=============================  ==================  ====================
+step                           turriff_qr_route_5  release_2 top
+=============================  ==================  ====================
+placed setup at SS             not recorded        -1.9 ps
+setup after the clock stage    -35.7 ps            -36.1 ps
+clock stage hold buffers       not recorded        3,918
+global route overflow          0                   0
+=============================  ==================  ====================
+
+``turriff_qr_route_5`` ran at eight threads on an earlier tile and its
+earlier views. Nothing after global routing, and no sign-off of the top, has
+run in this build yet.
