@@ -200,19 +200,29 @@ $(TOP)/results/5_3_fillcell.odb: $(TOP)/results/5_1_grt.odb
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell
 
 # ECO on the routed top: swaps, the clock trees balanced on the extracted
-# wires, then slew, load and hold repair on the wires extracted again
+# wires, then slew, load and hold repair on the wires extracted again. Each
+# step keeps its database, so a stopped run starts again at the step that
+# stopped.
 $(TOP)/hash/eco: FORCE
-	$(call hash,$@,,flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_extract.tcl flow/lib/eco_clock.tcl flow/lib/eco_repair.tcl)
+	$(call hash,$@,,flow/lib/eco.tcl flow/lib/eco_apply.tcl)
+$(TOP)/hash/eco_clock: FORCE
+	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_clock.tcl)
+$(TOP)/hash/eco_repair: FORCE
+	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl)
 
-$(TOP)/results/5_route.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/eco
+$(TOP)/results/5_5_eco_swaps.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
-	mv $(TOP)/results/5_route.odb $(TOP)/results/5_5_eco_swaps.odb
 	mv $(TOP)/results/5_route.sdc $(TOP)/results/5_5_eco_swaps.sdc
+	mv $(TOP)/results/5_route.odb $@
+
+$(TOP)/results/5_5_eco_clock.odb: $(TOP)/results/5_5_eco_swaps.odb $(TOP)/hash/eco_clock
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
 	  ECO_ODB=5_5_eco_swaps.odb ECO_SPEF=5_6_eco_swaps.spef
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_clock.tcl RUN_LOG_NAME_STEM=5_6_eco_clock \
 	  ECO_ODB=5_5_eco_swaps.odb ECO_SPEF=5_6_eco_swaps.spef
+
+$(TOP)/results/5_route.odb: $(TOP)/results/5_5_eco_clock.odb $(TOP)/hash/eco_repair
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_clock \
 	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair \
