@@ -91,8 +91,57 @@ the top saw before by up to 38 ps. The repair stopped at -82.3 ps on
 session of its own at FF on the same database found that output's hold met
 by 59.0 ps (placement parasitics), so the figure is left to the sign-off.
 
-Global routing ended with no overflow (667,159 um of wire). Detailed routing
-was still in its second round when this record was written.
+Global routing ended with no overflow (667,159 um of wire). The build was
+stopped in detailed routing at the end of the session and started again from
+the global route in the next, by the same make goal at commit 1924d50, where
+no input of the top's flow had changed. Detailed routing at twelve threads
+repeated the first start's rounds exactly (15,467 violations after the first
+round, 1,894 after the second) and ended with none after the fifth, in 2 h 12
+min, with 569,734 um of wire and 595,310 vias::
+
+  [INFO DRT-0199]   Number of violations = 40.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The ECO's swaps, timed on the routed wires with the ``func`` constraints,
+took setup at SS from -80.1 to +0.4 ps in three rounds (806 cells on failing
+paths swapped, 3 undone for hold) and left hold at -39.2 ps for the repair
+step, with 1,237 cells swapped in all and an SLVT share of 1.2%::
+
+  [INFO FLW-9050] setup -80.1 ps, hold -39.2 ps
+  [INFO FLW-9055] round 3: 23 cells on failing setup paths, 13 swapped, 0 undone for hold
+  [INFO FLW-9050] setup 0.4 ps, hold -39.2 ps
+
+The clock balance on the extracted wires found the routed trees from 677.4
+to 762.6 ps at SS against the tiles' registers at 759.7 ps, and put 12 delay
+buffers at the roots of nine trees (two ahead of each gate of ``col[0]``) and
+one on ``axi_aclk``. Its detailed routing of the 18 nets that these touched
+stopped in the third round::
+
+  [INFO DRT-0199]   Number of violations = 223.
+  [INFO DRT-0199]   Number of violations = 152.
+  [ERROR DRT-1231] Pin u_norm/u_recip/product_carry\[5\]$_DFF_P_/D does not have access point
+
+The pin belongs to a net that the ECO did not touch, and the router's own pin
+access at the start of the step found every pin with an access point
+(``#stdCellPinNoAp = 0``). The placement around the register is the same as in
+the routed database that detailed routing closed: the nearest of the 12 new
+buffers stands 46 um away, and no cell in the register's row or the rows
+beside it, within 1.5 um, was swapped or moved. The third round, which took
+4 minutes against about 30 for each of the first two, works only where
+violations remain. MARKERS
+
+The stage is not yet fixed, so the top of ``release_2`` has no final database,
+no GDS and no sign-off. The make rule of the top's ECO was split into its
+three steps (swaps, clock balance, repair), each with its own database and
+hash, so that a stop in a later step no longer redoes the swaps. The first
+start under the new rule redoes them once, since their hash now covers only
+their own scripts.
+
+The same error stopped the same step of ``turriff_qr_route_5`` on the scan
+enable pin of a register beside a new delay buffer, and the two sites of
+padding that the ECO has kept since then were the fix of that run. Here no
+new cell stands near the pin, so that diagnosis did not hold, and the cause
+is open.
 
 =============================  ==================  ====================
 step                           turriff_qr_route_5  release_2 top
@@ -101,8 +150,20 @@ placed setup at SS             not recorded        -1.9 ps
 setup after the clock stage    -35.7 ps            -36.1 ps
 clock stage hold buffers       not recorded        3,918
 global route overflow          0                   0
+router violations, rounds      0, not recorded     0, 5
+routed setup before swaps      not recorded        -80.1 ps
+setup after the ECO's swaps    not recorded        +0.4 ps
 =============================  ==================  ====================
 
 ``turriff_qr_route_5`` ran at eight threads on an earlier tile and its
-earlier views. Nothing after global routing, and no sign-off of the top, has
-run in this build yet.
+earlier views. No sign-off of the top has run in this build.
+
+Tile part of ``make signoff`` at 1924d50
+----------------------------------------
+
+The tile's part of ``make signoff`` (``tests/signoff.sh tile``) ran again on
+the same build at commit 1924d50, since ``tests/signoff.sh`` had changed. The
+make goal of the tile redid no stage of the tile's flow::
+
+  SIGNOFF PASS qr_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  pass: signoff_tile, floorplan_tile, slvt_tile, withdrawn_tile, scan_shift_tile

@@ -23,4 +23,4 @@ turriff_qr_route_4,turriff_qr,routed and signed off (6_final; 0 router violation
 qr_tile_route_6,qr_tile,routed and signed off by make (6_final; signoff_make_2),2.5,0.0,32.5,9.8,,0 router; 0 deck,3922,19565,56.3,30745,0.5,2026-12-24,c299384
 qr_tile_route_7,qr_tile,routed and signed off (6_final; tile part of tests/signoff.sh; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-24,e8d8134
 release_2 tile,qr_tile,routed and signed off by make from a clean checkout (6_final; tile part of tests/signoff.sh and --release both SIGNOFF PASS; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-24,4e92f81
-release_2 top,turriff_qr,clock stage (4_cts; global route without overflow; detailed routing under way; twelve threads),-36.1,,14.5,,0 (global route),not routed,7624,194987,22.7,58485,0.3,2026-12-24,3bc6cbf
+release_2 top,turriff_qr,ECO swaps (5_5_eco_swaps; 0 router violations after 5 rounds; the ECO clock balance stopped at DRT-1231; twelve threads),0.4,,-39.2,,0 (global route),0 router,8236,194987,24.5,63228,1.2,2026-12-25,1924d50
