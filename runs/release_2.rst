@@ -143,6 +143,24 @@ padding that the ECO has kept since then were the fix of that run. Here no
 new cell stands near the pin, so that diagnosis did not hold, and the cause
 is open.
 
+The step's routing was run again on the placed database of the same step
+(same session script up to its placement, then two rounds of routing, 12
+threads), and gave the same 223 and 152 violations. Every one of the 152
+markers left after the second round involves a clock net, 136 of them lie
+in the south strip, 141 are metal spacing on M1 or M2 at a pin's via, and 103
+are between a clock net and a supply rail, mostly on the first nets below the
+distributor's gates and the leaf roots (``clknet_0_*``), which the ECO did not
+cut. One of them lies 0.3 um above the register's row::
+
+  violation type: Metal Spacing
+    srcs: net:clknet_0_clock_leaf_1_net net:VSS
+    bbox = (275.7820, 11.8890) - (275.8190, 11.9160) on Layer M2
+
+So the third round rips up the register's net at a clock net's marker. The
+main routing closed these nets without a marker, so the question for the next
+run is why the ECO's routing of the clock nets meets the rails where the first
+routing did not.
+
 =============================  ==================  ====================
 step                           turriff_qr_route_5  release_2 top
 =============================  ==================  ====================
