@@ -206,9 +206,9 @@ $(TOP)/results/5_3_fillcell.odb: $(TOP)/results/5_1_grt.odb
 $(TOP)/hash/eco: FORCE
 	$(call hash,$@,,flow/lib/eco.tcl flow/lib/eco_apply.tcl)
 $(TOP)/hash/eco_clock: FORCE
-	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_clock.tcl)
+	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_clock.tcl flow/lib/eco_route.tcl)
 $(TOP)/hash/eco_repair: FORCE
-	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl)
+	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl flow/lib/eco_route.tcl)
 
 $(TOP)/results/5_5_eco_swaps.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

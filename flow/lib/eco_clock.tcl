@@ -269,8 +269,8 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -output_drc $::env(REPORTS_DIR)/5_6_eco_clock_drc.rpt -verbose 1
+source [file join [file dirname $::env(RUN_SCRIPT)] eco_route.tcl]
+eco_route $block $touched $::env(REPORTS_DIR)/5_6_eco_clock_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -149,8 +149,8 @@ dict for {name net} $touched {
 }
 
 # routing of the cut nets
-set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+source [file join [file dirname $::env(RUN_SCRIPT)] eco_route.tcl]
+eco_route $block $touched $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
