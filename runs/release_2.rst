@@ -128,7 +128,7 @@ the routed database that detailed routing closed: the nearest of the 12 new
 buffers stands 46 um away, and no cell in the register's row or the rows
 beside it, within 1.5 um, was swapped or moved. The third round, which took
 4 minutes against about 30 for each of the first two, works only where
-violations remain. MARKERS
+violations remain.
 
 The stage is not yet fixed, so the top of ``release_2`` has no final database,
 no GDS and no sign-off. The make rule of the top's ECO was split into its

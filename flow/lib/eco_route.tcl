@@ -1,25 +1,14 @@
-# Detailed routing of an ECO step on the routed top, sourced by
-# eco_clock.tcl and eco_repair.tcl after the touched nets' wires are
-# destroyed. `touched` is a dict of the nets that are routed again.
-#
-# Non-default rules. The clock stage gives the tree roots and the trunk a
-# non-default rule (double spacing; double width and spacing on the trunk).
-# The first ECO routing of release_2's clock balance left 152 markers after
-# two rounds, and 151 of them involve a net with such a rule, most at a pin's
-# via against a supply rail on M1 or M2, on nets that the ECO did not touch
-# (17 on clknet_0_u_distributor/col[2].in_clock alone). The same spots were
-# clean in the router's own check of the placed database before the routing
-# (drt::check_drc over 50 to 60 um by 10 to 22 um: no marker), so the router
-# made them while it worked round the new cells. The third round then ripped
-# up a register's net beside one of them and stopped with DRT-1231. Here the
-# nets that keep their wires lose the rule before routing: their routed
-# geometry stays as the clock stage's routing made it and is checked at the
-# deck's own spacing, which the sign-off also applies. The nets that are
-# routed again keep their rule.
-#
-# DRT-1231. An ECO's routing can stop with DRT-1231 (a pin without an access
-# point) on a net that it did not touch. The named pin's net then loses its
-# wires too and the routing starts again, at most twice.
+# routing of an ECO step on the routed top, after the touched nets lost
+# their wires; touched is a dict of the nets routed again
+
+# The clock stage's non-default rules stay only on the touched nets. With
+# them on every clock root, the clock balance of release_2 left 152 markers
+# after two rounds, 151 of them on such nets where the placed database had
+# none, and its third round stopped with DRT-1231. A net routed again beside
+# the trunk then keeps only the deck's spacing from it.
+
+# DRT-1231 can name a pin of a net that the ECO did not touch. That net then
+# loses its wires too and the routing starts again, at most twice.
 proc eco_route {block touched report} {
   set cleared 0
   foreach net [$block getNets] {
