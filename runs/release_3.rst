@@ -59,7 +59,118 @@ cells, 0.3% SLVT)::
   slow setup wns -1.9 tns -7.5 hold wns 11.2
   fast setup wns 310.9 tns 0.0 hold wns 0.0
 
-The rest of the top's build had not ended when this record was written.
+The clock stage, global routing, detailed routing and the ECO's swaps also
+repeated ``release_2`` exactly: setup -36.1 ps and 3,918 hold buffers after
+the clock stage, no overflow, detailed routing with no violation after its
+fifth round (15,467, 1,894, 1,291, 40 and 0 violations, 56 minutes here), and
+the swaps to +0.4 ps setup and -39.2 ps hold with 1,237 cells swapped.
+
+The clock balance found the same routed trees (677.4 to 762.6 ps at SS
+against the tiles' registers at 759.7 ps) and put in the same 12 delay
+buffers on 18 nets. Its routing now runs through ``flow/lib/eco_route.tcl``,
+which takes the clock stage's non-default rule off the 46 nets that keep
+their wires. The routing that stopped in ``release_2`` ended with no
+violation in its fourth round, and the step took 26 minutes::
+
+  [INFO FLW-9074] 46 nets that keep their wires leave their non-default rule
+  [INFO DRT-0199]   Number of violations = 73.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The repair step, on the wires extracted again, read setup -15.2 ps and hold
+-51.6 ps with ``scan_en`` free, fixed 10 slew pins (7 buffers, 1 resize) and
+put in 1,531 hold buffers. Its hold repair stopped at -38.4 ps on
+``scan_out[18]``, a path that the flow's constraints time with ``scan_en``
+free and that the sign-off judges in ``shift``. Its routing of 3,021 nets
+ended with no violation in the fifth round::
+
+  [INFO RSZ-0032] Inserted 1531 hold buffers.
+  [INFO FLW-9062] 1538 cells added, 3021 nets to route again
+  [INFO DRT-0199]   Number of violations = 2086.
+  [INFO DRT-0199]   Number of violations = 9.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The last swaps, timed with the cuts' resistance, took setup from -89.3 to
++2.8 ps (396 cells swapped, 43 undone for hold) and left hold at -1.3 ps,
+where none of the four cells on the failing hold paths could be swapped::
+
+  [INFO FLW-9050] setup -89.3 ps, hold -1.3 ps
+  [INFO FLW-9055] round 1: 460 cells on failing setup paths, 439 swapped, 43 undone for hold
+  [INFO FLW-9051] 396 cells swapped in place, SLVT share 1.2%
+
+The make goal ended at 07:34, 2 h 51 min after the top's synthesis started.
+
+Sign-off of the top
+-------------------
+
+``make signoff`` then ran the top's part of ``tests/signoff.sh`` (no stage
+was redone). The sign-off command gave::
+
+  SIGNOFF FAIL turriff_qr (not signed off): 23 passed; failed: macros, routing; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+  fail pending/lef/qr_tile: nothing fails under the pending row turriff_qr:macros:lef/qr_tile: remove the row
+  fail pending/rules/*: nothing fails under the pending row turriff_qr:routing:rules/*: remove the row
+
+The two failures are rows of ``signoff/pending`` whose misses are gone: the
+top's database now holds the tile's final abstract, and the three M6 gaps
+beside the clock trunk no longer occur. Both rows were removed, so the same
+database was run again with the new list (run ``signoff_top_release_3_open``, below). The deck, LVS, the
+grid, port skew (41.5 ps at SS, against 58.8 ps) and setup (+2.8 ps) pass,
+and the shift hold at the scan inputs, open since ``turriff_qr_route_4``,
+passes. Of the project's checks, ``flat_timing`` missed and the others
+passed (floorplan, SLVT share, withdrawn shape, four-state reset, scan shift,
+grid drop at 1.686% on VDD and 1.035% on VSS)::
+
+  FAIL flat_timing func/fast hold: worst slack -1.3 ps, 1 failing endpoints
+  signoff: 11 passed, 2 failed
+
+The open misses, each in ``signoff/pending``:
+
+==========================  ==================  ============================
+item                        limit               release_3 top
+==========================  ==================  ============================
+hold at FF, func and shift  >= 0                -1.3 ps (one endpoint)
+clock pin slew at TT        60 ps               74.1 ps on 17 pins
+data slew at SS             0.32 ns             0.551 ns, 119 pins
+static drop (model fault)   2.5%                3.05% VDD, 3.23% VSS
+==========================  ==================  ============================
+
+The slew misses were traced on the final database. The worst nets run 170
+to 200 um from the middle channel to the strip across ``u_tile6`` on M2 and
+M3 (``net15669``: 59 um of M2 and 140 um of M3), because the wire buffers
+that the clock stage put on them were moved by its last detailed placement
+to the east ends of the strip and of the middle channel. Most are driven by
+BUFx16f. Three are still driven by BUFx3, because the raise of such drivers
+to BUFx12f runs before that placement and saw the buffers where repair had
+put them (on the clock stage's database the same rule picks 16 drivers). The
+other class is the top's own logic in the channels, which the channels'
+partial blockage (15% density) admits: an XNOR of the norm unit's multiplier
+stands at the north end of the channel between ``u_tile4`` and ``u_tile6``
+(476.0, 271.6 um) and drives 263 um of M3, and the leaf of the clock pin
+slew miss drives 16 norm unit registers in the channel between ``u_tile2``
+and ``u_tile4``.
+
+Global routing with ``-resistance_aware`` was tried on the clock stage's
+database of this build (run ``grt_resistance_probe``, six threads each, the
+flow's global route beside it). It moved the global route's setup from
+-135.8 to -106.5 ps and hold from -43.1 to -17.8 ps, but the slew at the
+watched pins did not change (``wire16949/A`` 397.6 ps in both) and the
+pins over the limit fell only from 59 to 56, so it does not fix this class
+and was not taken into the flow.
+
+Views of the top
+----------------
+
+``tests/checks/view_ports.sh turriff_qr`` set the top's views against its
+full run at each corner (run ``view_ports_release_3_top``)::
+
+  PASS view_ports slow 1180 ports, no view optimistic by more than 1.0 ps
+  PASS view_ports typical 1180 ports, no view optimistic by more than 1.0 ps
+  PASS view_ports fast 1180 ports, no view optimistic by more than 1.0 ps
+
+The release bars on the top (``signoff run --release``) were started beside
+the sign-off and were stopped by the kernel for lack of memory after 11
+minutes, with both runs of the top loaded at once. They were not run again.
 
 CI
 --

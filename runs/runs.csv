@@ -25,3 +25,4 @@ qr_tile_route_7,qr_tile,routed and signed off (6_final; tile part of tests/signo
 release_2 tile,qr_tile,routed and signed off by make from a clean checkout (6_final; tile part of tests/signoff.sh and --release both SIGNOFF PASS; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-24,4e92f81
 release_2 top,turriff_qr,ECO swaps (5_5_eco_swaps; 0 router violations after 5 rounds; the ECO clock balance stopped at DRT-1231; twelve threads),0.4,,-39.2,,0 (global route),0 router,8236,194987,24.5,63228,1.2,2026-12-25,1924d50
 release_3 tile,qr_tile,routed and signed off by make from a clean checkout (6_final; tile part of tests/signoff.sh and --release both SIGNOFF PASS; six threads; repeats release_2),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-25,7b4b5db
+release_3 top,turriff_qr,routed and signed off by make from a clean checkout (6_final; SIGNOFF FAIL on two stale pending rows; open: ir slack clocks electrical; twelve threads),2.8,0.0,11.4,-1.3,0 (global route),0 router; 0 deck,8350,194987,,64778,1.2,2026-12-25,392eb10
