@@ -124,6 +124,11 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.08 0.08}
 # logic in the strip. Fully blocked channels leave the repair buffers of the
 # far row's nets no legal site. It is drawn here rather than with the tiles,
 # because the macro placer counts it as full and then finds no room.
-set channel_density 15
+# At 15% the norm unit spread into the channels (2,498 of its gates and 55
+# registers above the strip in release_3), with nets of up to 263 um on M3
+# and a clock leaf over the slew limit. At 5% the trial placement of the
+# same netlist kept 315 gates and 19 registers there, at -2.9 ps of placed
+# setup against -1.9 ps.
+set channel_density 5
 set blockage [odb::dbBlockage_create $block [$core xMin] [expr {round(($near - $halo) * $dbu)}] [$core xMax] [$core yMax]]
 $blockage setMaxDensity $channel_density

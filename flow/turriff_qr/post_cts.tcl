@@ -284,33 +284,37 @@ repair_design -slew_margin 20 -cap_margin 10
 # routed. A buffer that drives a net over a tile longer than 150 um (a tile
 # is 136 um high) is therefore raised to BUFx12f here; in the placed top of
 # turriff_qr_route_4 that rule takes 385 buffers.
-set tile_boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set margin [expr {5 * [$block getDefUnits]}]
-  lappend tile_boxes [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
-    [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
-}
-set raised 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {[$inst isDoNotTouch] || ![regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive vt]} continue
-  if {$drive >= 12} continue
-  set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] <= 150 * [$block getDefUnits]} continue
-  foreach inner $tile_boxes {
-    lassign $inner x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
-      incr raised
-      break
+proc raise_tile_drivers {block} {
+  set tile_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set margin [expr {5 * [$block getDefUnits]}]
+    lappend tile_boxes [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+  }
+  set raised 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch] || ![regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive vt]} continue
+    if {$drive >= 12} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= 150 * [$block getDefUnits]} continue
+    foreach inner $tile_boxes {
+      lassign $inner x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+        incr raised
+        break
+      }
     }
   }
+  return $raised
 }
+set raised [raise_tile_drivers $block]
 utl::info FLW 9121 "$raised buffers driving nets over the tiles raised to BUFx12f"
 estimate_parasitics -placement
 
@@ -326,6 +330,14 @@ repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports scan_en]
+detailed_placement -max_displacement {300 120}
+
+# The placement above moves the repair's buffers over a tile to the nearest
+# rows, up to 300 um away, so their nets are measured again. On the clock
+# stage's database of release_3 the rule then took 16 more drivers, three
+# of them at sign-off slew misses.
+set raised [raise_tile_drivers $block]
+utl::info FLW 9122 "$raised buffers raised to BUFx12f after placement"
 detailed_placement -max_displacement {300 120}
 estimate_parasitics -placement
 report_clock_skew -setup
