@@ -158,6 +158,11 @@ watched pins did not change (``wire16949/A`` 397.6 ps in both) and the
 pins over the limit fell only from 59 to 56, so it does not fix this class
 and was not taken into the flow.
 
+With the two rows removed, the sign-off command was run again on the same
+database (run ``signoff_top_release_3_open``)::
+
+  SIGNOFF OPEN turriff_qr (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 Views of the top
 ----------------
 
@@ -178,3 +183,47 @@ CI
 The CI run of commit 7b4b5db (``bash .ci/run`` with an empty ``HOME``, in a
 clone of its own beside the tile's build) passed 18 of 18 steps in 14
 minutes 17 seconds. The top's mutants, at four jobs, ended last.
+
+Fixes after the build
+---------------------
+
+Three trials on the databases of this build, each judged before routing,
+led to commit 41789ac. They are not yet signed off.
+
+Channel density. The channels' partial blockage was lowered from 15% to 5%
+and the top was placed again from the floorplan of this build (run
+``place_density_5``, six and eight threads). The norm unit kept 315 gates
+and 19 registers above the strip, against 2,498 and 55, and the placed
+setup read -2.9 ps at SS (TNS -2.9 ps) against -1.9 ps (TNS -7.5 ps), with
+hold +9.8 ps and 58,131 cells against 58,485::
+
+  slow setup wns -2.9 tns -2.9 hold wns 9.8
+  fast setup wns 297.6 tns 0.0 hold wns 0.0
+
+The star's foot registers above the strip fell from 124 to 67 as well, which
+the next routed run has to show harmless.
+
+Gaps beside the tiles and weak drivers. Global routing of this build's
+clock-stage database was run with 90% of M2 and M3 taken from the global
+router in the gaps between the tile columns and at the core's edges, once
+alone and once after the raise of weak drivers had been applied again after
+placement (run ``grt_gaps_probe``, four threads each). Slew at SS on the
+global route's parasitics:
+
+=================================================  ========  ========  ==============
+pin                                                flow      gaps      gaps and raise
+=================================================  ========  ========  ==============
+``wire16949/A``                                    397.6 ps  304.8 ps  248.1 ps
+``wire16971/A``                                    422.7 ps  372.8 ps  182.9 ps
+``u_distributor/_4499_/A``                         302.3 ps  182.4 ps  182.8 ps
+``u_norm/u_fma/multiplier/reduction/_2201_/A``     687.3 ps  502.2 ps  502.2 ps
+slew violations listed                             59        53        52
+=================================================  ========  ========  ==============
+
+Of the 52 pins left, 28 belong to the norm unit's gates in the channels,
+which the placement change removes. The raise after placement took 16
+drivers.
+
+The top was started again from its floorplan at commit 41789ac in the same
+clone (twelve threads), after this build's top databases had been kept
+aside. That run had not ended when this record was written.
