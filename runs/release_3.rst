@@ -227,3 +227,20 @@ drivers.
 The top was started again from its floorplan at commit 41789ac in the same
 clone (twelve threads), after this build's top databases had been kept
 aside. That run had not ended when this record was written.
+
+Its clock stage and global route, read at 09:45, bear the trials out. The
+clock stage ended at -2.0 ps of setup against -36.1 ps, with 1,065 hold
+buffers against 3,918, and raised 17 drivers after its last placement.
+Global routing of its clock-stage database with the same script as the
+trials (run ``grt_41789ac_probe``) listed 11 slew violations at SS against
+59, nine at norm unit gates (worst 485.1 ps) and two at scan output gates,
+with setup -49.4 ps and hold -37.3 ps on the global route's parasitics,
+before the flow's repair::
+
+  [INFO FLW-9122] 17 buffers raised to BUFx12f after placement
+  worst slack max -2.02
+  [INFO FLW-9123] 5 gaps beside the tiles keep 10% of M2 and M3 for the global router
+  PROBE slew violators slow: 11
+
+Detailed routing had started when this record was written, and the run
+cannot reach the sign-off before the end of the session.
