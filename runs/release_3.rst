@@ -244,3 +244,14 @@ before the flow's repair::
 
 Detailed routing had started when this record was written, and the run
 cannot reach the sign-off before the end of the session.
+
+By 10:40 the rebuild had routed with no violation in its seventh round (53
+minutes), and the ECO's swaps had taken its routed setup to +1.1 ps with
+hold at -10.8 ps left to the repair step (713 cells swapped, SLVT share
+0.8%), against +0.4 and -39.2 ps in this build. Its clock balance put in 15
+delay buffers on 21 nets::
+
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-9050] setup 1.1 ps, hold -10.8 ps
+  [INFO FLW-9068] 15 clock delay buffers
