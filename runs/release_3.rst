@@ -255,3 +255,7 @@ delay buffers on 21 nets::
   [INFO DRT-0199]   Number of violations = 0.
   [INFO FLW-9050] setup 1.1 ps, hold -10.8 ps
   [INFO FLW-9068] 15 clock delay buffers
+
+Its clock balance routed clean in four rounds (113, 7, 3 and 0
+violations), and the repair step had started at 11:02, the last stage
+that this session saw.
