@@ -225,17 +225,21 @@ $(TOP)/results/5_5_eco_clock.odb: $(TOP)/results/5_5_eco_swaps.odb $(TOP)/hash/e
 $(TOP)/results/5_route.odb: $(TOP)/results/5_5_eco_clock.odb $(TOP)/hash/eco_repair
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_clock \
 	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef
+	rm -f $(TOP)/reports/5_6_eco_repair_drc.rpt
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair \
 	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef
 
 # The last threshold-voltage swaps are judged on the repaired top with the
-# cuts' resistance and made in place; they route nothing.
+# cuts' resistance and made in place; they route nothing. Where the repair
+# step's routing left violations, the top is then routed again in a session
+# of its own (flow/lib/eco_reroute.tcl).
 $(TOP)/hash/final: FORCE
-	$(call hash,$@,,flow/lib/eco_final_swaps.tcl flow/lib/eco_final_apply.tcl)
+	$(call hash,$@,,flow/lib/eco_final_swaps.tcl flow/lib/eco_final_apply.tcl flow/lib/eco_reroute.tcl)
 
 $(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb $(TOP)/hash/final
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_swaps.tcl RUN_LOG_NAME_STEM=5_7_final_swaps
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_apply.tcl RUN_LOG_NAME_STEM=5_7_final_apply
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl RUN_LOG_NAME_STEM=5_8_eco_reroute
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(TOP)/results/6_final.gds: $(TOP)/results/6_final.odb
