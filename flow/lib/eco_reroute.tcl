@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Routing again, in a session of its own, of the repaired top after its last
-# swaps, when the repair step's routing left violations.
+# Last repair of the top, after its last swaps: a buffer on each data wire
+# whose slew is still near the limit, and routing again in a session of its
+# own when the repair step's routing left violations or a buffer went in.
 #
 # In the rebuild at 41789ac (runs/release_4.rst) the repair step's routing
 # stopped twice with DRT-1231 on pins of nets that it had not touched
@@ -9,11 +10,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # in the same session after those nets lost their wires, stayed at 361
 # violations from its fifth round to its twentieth, and the flow went on to
 # the GDS with them. detailed_route in a new session on that database (run
-# reroute_41789ac) takes the pin access of every cell afresh.
+# reroute_41789ac) ended with no violation in its first round.
 #
-# The step reads the repair step's report. Routed clean, the router writes
-# it empty, and the database is left as it is. A missing report stops the
-# step, and so does any violation left after this routing.
+# The same database, read with the last swaps' extraction (which gave the
+# slews of the sign-off's parasitics to the picosecond there), kept five
+# data pins over the 320 ps limit at SS (worst 440.2 ps at u_recip's
+# reduction _10428_/A), each the one load of a net of 150 to 190 um from a
+# weak driver in a channel or above the strip (a BUFx2 of the placement's
+# repair, an XNOR2) down to the strip. Faster flavours of the drivers left
+# two of them over (run slew_41789ac_probe). Each such load now gets a
+# buffer of its own half-way along the net.
+#
+# The step reads the repair step's report, which the router writes empty
+# when it routed clean. A missing report stops the step, and so does any
+# violation left after this routing.
 
 proc drc_count {report} {
   if {![file exists $report]} {
@@ -25,18 +35,129 @@ proc drc_count {report} {
   return [regexp -all {violation type:} $text]
 }
 
-set repair_report $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt
-set left [drc_count $repair_report]
-if {$left == 0} {
-  utl::info FLW 9081 "the repair step routed clean, nothing to route again"
-  exit
-}
-utl::info FLW 9082 "the repair step left $left violations, routed again in a new session"
+set left [drc_count $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt]
+utl::info FLW 9082 "the repair step's routing left $left violations"
 
 load_design 5_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
-set report $::env(REPORTS_DIR)/5_8_eco_reroute_drc.rpt
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+# The last swaps change no wire, so their extraction holds here.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_7_final_swaps.spef
+}
 
+# Data loads over 90% of the 320 ps limit at the slow corner: the limit is
+# lowered in this session only, and the violators read from the report.
+set limit 320
+set margin_limit [expr {0.9 * $limit}]
+set_max_transition $margin_limit [current_design]
+set slew_report $::env(REPORTS_DIR)/5_8_eco_slew.rpt
+report_check_types -max_slew -violators -corner slow > $slew_report
+set handle [open $slew_report]
+set lines [split [read $handle] \n]
+close $handle
+set loads {}
+set block_loads 0
+foreach line $lines {
+  if {![string match *VIOLATED* $line]} continue
+  if {[llength $line] != 5} { utl::error FLW 9088 "unparsed line of $slew_report: $line" }
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {![llength $pin]} continue
+  if {[get_property $pin direction] ne "input"} continue
+  set net [get_nets -of_objects $pin]
+  set dbnet [$block findNet [get_full_name $net]]
+  if {$dbnet eq "NULL" || [$dbnet getSigType] in {CLOCK POWER GROUND}} continue
+  if {[string match clknet* [$dbnet getName]]} continue
+  # A tile's inputs have no slew limit in its timing view, and their nets
+  # run over the tiles, where no buffer can stand (runs/release_4.rst).
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    incr block_loads
+    continue
+  }
+  lappend loads [list $pin $dbnet [lindex $line 2]]
+}
+utl::info FLW 9089 "[llength $loads] data loads over [format %.0f $margin_limit] ps at SS, and $block_loads tile inputs left"
+set_max_transition $limit [current_design]
+
+set touched {}
+set added {}
+if {[llength $loads]} {
+  set status {}
+  foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set n 0
+  foreach item $loads {
+    lassign $item pin dbnet slew
+    set driver {}
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq {}} {
+      utl::warn FLW 9090 "[get_full_name $pin] at $slew ps has no cell driver, left"
+      continue
+    }
+    set load_iterm [sta::sta_to_db_pin $pin]
+    set a [$driver getBBox]
+    set b [$load_iterm getBBox]
+    set units [$block getDefUnits]
+    set x [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4.0 / $units}]
+    set y [expr {([$a yMin] + [$a yMax] + [$b yMin] + [$b yMax]) / 4.0 / $units}]
+    set name eco_slew_$n
+    # The resizer names the buffer in the load's module and appends a number.
+    set made [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+                -load_pins [list [get_full_name $pin]] -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net]
+    set inst [sta::sta_to_db_inst $made]
+    if {$inst eq "NULL" || ![string match *${name}* [$inst getName]]} {
+      utl::error FLW 9091 "buffer $name for [get_full_name $pin] was not made"
+    }
+    lappend added $inst
+    dict set touched [$dbnet getName] $dbnet
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+    utl::info FLW 9092 "[get_full_name $pin] at $slew ps: [$inst getName] at [format %.1f $x], [format %.1f $y] um"
+    incr n
+  }
+  # Only the new buffers move; they keep two sites from their neighbours, as
+  # in the repair step.
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst $added {
+    $inst setPlacementStatus PLACED
+    dpl::set_padding_inst $inst 2 2
+  }
+  detailed_placement -max_displacement {300 120}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} { $inst setPlacementStatus [dict get $status $name] }
+  }
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    utl::info FLW 9093 "[$inst getName] placed at [format %.1f [expr {$x / double([$block getDefUnits])}]], [format %.1f [expr {$y / double([$block getDefUnits])}]] um"
+  }
+  global_route -end_incremental
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+
+if {$left == 0 && ![llength $added]} {
+  utl::info FLW 9081 "routed clean and no slew to mend, the database is left as it is"
+  exit
+}
+utl::info FLW 9094 "[llength $added] buffers in, [dict size $touched] nets to route, routed again in a new session"
+
+set report $::env(REPORTS_DIR)/5_8_eco_reroute_drc.rpt
 # DRT-1231 can also stop this routing: the net named loses its wires and the
 # routing starts again, at most twice, as in eco_route.tcl.
 for {set attempt 1} {1} {incr attempt} {
@@ -74,6 +195,9 @@ if {$left > 0} {
   utl::error FLW 9086 "$left violations left after routing again ($report), database kept as 5_8_eco_reroute_failed.odb"
 }
 utl::info FLW 9087 "routed again with no violation"
+if {[llength $added]} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
