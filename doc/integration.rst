@@ -56,21 +56,24 @@ each clock pin. The views record the same means without that driver, beside
 each Liberty file (``NAME_CORNER.insertion``).
 
 ===============  ======  ===========================  =====================
-clock            corner  sign-off ``release_3``       views (``make handoff``)
+clock            corner  sign-off ``release_4``       views (``make handoff``)
 ===============  ======  ===========================  =====================
-``clk``          SS      762.2 ps                     748.1 ps
-``clk``          TT      585.5 ps                     576.5 ps
-``clk``          FF      477.3 ps                     471.2 ps
-``axi_aclk``     SS      737.3 ps                     724.0 ps
-``axi_aclk``     TT      513.8 ps                     505.8 ps
-``axi_aclk``     FF      386.1 ps                     380.7 ps
+``clk``          SS      718.1 ps                     703.6 ps
+``clk``          TT      544.3 ps                     535.1 ps
+``clk``          FF      439.5 ps                     433.2 ps
+``axi_aclk``     SS      703.7 ps                     691.2 ps
+``axi_aclk``     TT      490.8 ps                     483.3 ps
+``axi_aclk``     FF      369.0 ps                     363.9 ps
 ===============  ======  ===========================  =====================
 
-These figures are from the top of build ``release_3`` (commit 392eb10), its
+These figures are from the top of build ``release_4`` (commit 3221bee), its
 sign-off and the views that ``make turriff_qr-handoff`` wrote from it. The
-port registers of ``clk`` lie within 41.5 ps of their mean at SS, against
+port registers of ``clk`` lie within 46.3 ps of their mean at SS, against
 the 58.8 ps that the port budgets allow. ``axi_aclk`` is balanced to the
-top's registers that cross to it, not to the mean of ``clk``.
+top's registers that cross to it, not to the mean of ``clk``. The top of
+``release_3`` (commit 392eb10) had 762.2, 585.5 and 477.3 ps for ``clk``
+in its sign-off; the top was rebuilt from its floorplan for ``release_4``,
+and only the figures above hold for it.
 
 The tile's mean arrival at its registers is 293.6 ps at SS, 217.7 ps at TT
 and 174.5 ps at FF in the tile's sign-off of builds ``release_2`` and
@@ -339,11 +342,12 @@ the check failed. After, none was, and it passed at all three corners::
 The views stay pessimistic at input setup by up to 1.2 ps, because a setup arc
 counts from the port and the level above adds its driver once more.
 
-The top's views of build ``release_3`` were compared in the same way
-(run ``view_ports_release_3_top``, 1,180 ports at each corner), and no view
-was optimistic by more than 1.0 ps at any corner. The worst at FF::
+The top's views of build ``release_4`` were compared in the same way
+(run ``view_ports_release_4_top``, 1,180 ports at each corner), and no view
+was optimistic by more than 1.0 ps at any corner, as in ``release_3``. The
+worst at FF::
 
-  view_ports fast output_hold  full    13.8 (res_out_data[458]) view    13.8 (res_out_data[458]) most optimistic by 0.0
+  view_ports fast input_hold   full    33.1 (mat_in_data[482]) view    33.1 (mat_in_data[482]) most optimistic by 0.1
   PASS view_ports fast 1180 ports, no view optimistic by more than 1.0 ps
 
 Still open:

@@ -170,3 +170,53 @@ session with no violation in its third round (14:40 to 15:00)::
   [INFO DRT-0199]   Number of violations = 6.
   [INFO DRT-0199]   Number of violations = 0.
   [INFO FLW-9087] routed again with no violation
+
+The GDS, the views and the sign-off followed (``make signoff``, 15:13 to
+15:43)::
+
+  SIGNOFF OPEN turriff_qr (not signed off): 27 passed; open: ir, clocks
+  signoff: 13 passed, 0 failed   (tests/signoff.sh top: every project check passes)
+
+=======================================  ===========  =====================================
+figure                                   limit        release_4 top at 3221bee
+=======================================  ===========  =====================================
+setup at SS (func)                       WNS >= 0     +7.6 ps
+hold at SS, TT, FF (func and shift)      >= 0         +4.0, +4.8, +0.4 ps
+flat timing, setup SS / hold FF          >= 0         +3.7 / +2.0 ps (``flat_timing``)
+port skew, clk at SS                     58.8 ps      46.3 ps
+clock pin slew at TT                     60 ps        65.8 ps, 1 of 5,131 pins (open)
+data slew at SS, pins over               320 ps       0 (worst 297.0 ps, place14133/Y)
+router violations, deck, LVS             0            0, 0, pass
+static drop, sign-off's model            2.5%         3.05% VDD, 3.23% VSS (open, tool row)
+static drop, own model                   2.5%         1.686% VDD, 1.035% VSS
+placed cells, cell area                  none         63,666, 8,224 um2
+wire length                              none         540,131 um
+power, workload                          none         560.6 mW (estimate)
+=======================================  ===========  =====================================
+
+The hold figure at FF, +0.4 ps, is on the input path ``mat_in_data[482]``
+to ``u_distributor/col[3].in_data[98]``; the flat timing of the same
+database reads +2.0 ps there. The mean clock arrivals of the sign-off and of
+the views equal those of 1590c95 (clk 718.1 / 544.3 / 439.5 ps at SS / TT /
+FF in the sign-off, 703.6 / 535.1 / 433.2 ps in the views; axi_aclk 703.7 /
+490.8 / 369.0 and 691.2 / 483.3 / 363.9 ps).
+
+The top's views, compared port by port with the full run
+(``tests/checks/view_ports.sh turriff_qr``, run ``view_ports_release_4_top``,
+15:43 to 15:49), are optimistic by no more than 1.0 ps at any of the 1,180
+ports at any corner::
+
+  view_ports fast input_hold   full    33.1 (mat_in_data[482]) view    33.1 (mat_in_data[482]) most optimistic by 0.1
+  PASS view_ports turriff_qr at slow typical fast
+
+What is still open on the top:
+
+* ``clocks``: the one clock pin above (65.8 ps at TT), a register that the
+  clock stage clustered 108 um from the rest of its leaf,
+* ``ir``: the sign-off's one-node model of each tile, its row a ``tool:``
+  row with the project's grid model standing in,
+* the tile inputs over the slew limit that no check reads (above),
+* this build is not one from a clean checkout: the top was built in one
+  clone through three commits, and ``5_route.odb`` was set back by hand
+  once (above). A clean build at 3221bee runs the same steps on the same
+  inputs, but it has not been run.
