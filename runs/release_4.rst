@@ -1,5 +1,5 @@
 Build release_4: the top rebuilt with the slew fixes, routed again and buffered
-==============================================================================
+===============================================================================
 
 The build reuses the tile of ``release_3`` (commit 7b4b5db, whose files no
 later commit changed, so ``make`` kept it) and rebuilds the top in the same
@@ -220,3 +220,9 @@ What is still open on the top:
   clone through three commits, and ``5_route.odb`` was set back by hand
   once (above). A clean build at 3221bee runs the same steps on the same
   inputs, but it has not been run.
+
+The release bars were then run alone on the same database (``signoff run
+signoff/turriff_qr.toml --release``, run ``signoff_release_top_release_4``,
+15:50 to 16:22); they fail every open item, and nothing else failed::
+
+  SIGNOFF FAIL turriff_qr (not signed off): 28 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, faults
