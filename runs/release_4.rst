@@ -153,6 +153,14 @@ driving 14 registers of ``u_star`` at x 453 to 476 um and this one register
 the norm unit's registers in the channel that failed in ``release_3`` are
 gone with the channels' density of 5%.
 
+The register stands where its logic puts it: its D comes from ``u_tile5``'s
+pin at (322.9, 173.0) um, and the same bit of the other three columns
+(``col[0]``, ``col[1]``, ``col[3]`` ``up_zero[1]``) stands beside it at x 313
+to 316 um (run ``clock_pin_release_4_probe``, on the database of 1590c95).
+Only its leaf is far. A next fix is to hang its clock pin on the leaf of
+those neighbours, with the change in arrival judged at hold and port skew
+before routing; it has not been tried.
+
 Buffered and routed again at 3221bee
 ------------------------------------
 
