@@ -184,7 +184,7 @@ $(TOP)/results/3_6_place_repair_timing.odb: $(TOP)/results/2_floorplan.odb $(TOP
 	  RUN_LOG_NAME_STEM=3_7_place_report PLACED_ODB=3_6_place_repair_timing.odb
 
 $(TOP)/hash/route: FORCE | $(TILE)/final/handoff.stamp
-	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,routing),flow/turriff_qr/func.sdc flow/lib/pre_cts.tcl flow/turriff_qr/pre_cts.tcl flow/turriff_qr/post_cts.tcl $(TILE)/final/qr_tile_slow.lib $(TILE)/final/qr_tile_fast.lib $(TILE)/final/qr_tile_slow.insertion $(TILE)/final/qr_tile_fast.insertion)
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,routing),flow/turriff_qr/func.sdc flow/lib/pre_cts.tcl flow/turriff_qr/pre_cts.tcl flow/turriff_qr/post_cts.tcl flow/turriff_qr/clock_strays.tcl $(TILE)/final/qr_tile_slow.lib $(TILE)/final/qr_tile_fast.lib $(TILE)/final/qr_tile_slow.insertion $(TILE)/final/qr_tile_fast.insertion)
 
 $(TOP)/results/4_cts.odb: $(TOP)/results/3_6_place_repair_timing.odb $(TOP)/hash/route
 	cp $(TOP)/results/3_6_place_repair_timing.odb $(TOP)/results/3_place.odb

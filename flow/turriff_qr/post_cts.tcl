@@ -3,6 +3,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
+# registers far from their leaf driver move to a nearer leaf (clock_strays.tcl)
+source [file join [file dirname [info script]] clock_strays.tcl]
+if {[move_clock_strays $block 60]} {
+  estimate_parasitics -placement
+}
+
 # balance of the leaf trees, the tiles and axi_aclk
 # Each group is balanced at the slow corner by buffers at its root until it is
 # within 15 ps of its target. Setup binds there, and the routed top of the
