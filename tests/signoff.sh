@@ -52,6 +52,7 @@ step withdrawn_top tests/checks/withdrawn.sh $top
 step reset_x tests/checks/reset_x.sh
 step scan_shift_top python3 tests/checks/scan_shift.py --work build/scan_sim/turriff_qr_final $top/6_final.odb $tile/6_final.odb
 step flat_timing tests/checks/flat_timing.sh
+step flat_slew tests/checks/flat_slew.sh
 wait $top_signoff
 
 # The sign-off loads each tile's current at one node, so the top's share of

@@ -185,6 +185,34 @@ if {$hold < 0} {
   fail [format "hold: worst slack %.1f ps, %d failing endpoints" $hold $hold_failing]
 }
 
+# slew
+# The tile's timing view gives its input pins no slew limit, so neither the
+# sign-off of the top nor the flow reads the slew that the top's nets bring to
+# the cells inside a tile. Flat, each such net ends on the tile's own cells
+# and their Liberty limit. The findings go to slew_violators.rpt, which
+# tests/checks/flat_slew.sh judges; this check's verdict stays on slack.
+step slew
+report_check_types -max_slew -violators > $out/slew_violators.rpt
+set slew_count 0
+set slew_tile 0
+set slew_worst 0.0
+set slew_worst_pin none
+foreach line [split [read_text $out/slew_violators.rpt] \n] {
+  if {![string match *VIOLATED* $line]} continue
+  if {[llength $line] != 5} {
+    fail "slew: unparsed line of $out/slew_violators.rpt: $line"
+    continue
+  }
+  lassign $line pin limit slew
+  incr slew_count
+  if {[string match u_tile*/* $pin]} { incr slew_tile }
+  if {$slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_worst_pin $pin
+  }
+}
+puts [format "SLEW %s %s %d %d %.1f %s" $mode $corner $slew_count $slew_tile $slew_worst $slew_worst_pin]
+
 # reports
 step reports
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \

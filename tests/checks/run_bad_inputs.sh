@@ -187,6 +187,14 @@ else
 fi
 expect_fail view_missing view_ports tests/checks/view_ports.sh qr_tile --odb "$out/no_such.odb"
 
+# flat slew (session logs and reports written by hand in the form that
+# flat_timing.tcl writes)
+expect_pass flat_slew_good tests/checks/flat_slew.sh "$cases/flat_slew/good"
+expect_fail flat_slew_over flat_slew tests/checks/flat_slew.sh "$cases/flat_slew/over"
+expect_fail flat_slew_unparsed flat_slew tests/checks/flat_slew.sh "$cases/flat_slew/unparsed"
+expect_fail flat_slew_missing flat_slew tests/checks/flat_slew.sh "$cases/flat_slew/missing"
+expect_fail flat_slew_uncounted flat_slew tests/checks/flat_slew.sh "$cases/flat_slew/uncounted"
+
 if [ "$wrong" -ne 0 ]; then
   echo "$wrong cases went wrong"
   exit 1
