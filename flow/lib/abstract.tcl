@@ -194,6 +194,15 @@ set handle [open $model]
 set lines [split [read $handle] \n]
 close $handle
 
+# Each input of the view takes the slew limit of the cells behind it, the
+# kit's 320 ps (default_max_transition of its libraries at all three
+# corners); write_timing_model gives the inputs none. Without it neither the
+# level above's repair nor its sign-off read the slew that its nets bring to
+# the block: in release_4, 58 tile inputs of the top were over 320 ps at SS
+# (worst 777 ps, on the distributor's broadcast nets), seen only by a probe.
+# A library default (default_max_transition) reached the outputs alone.
+set input_slew_limit 320
+set limited 0
 set kept {}
 set pin ""
 set group {}
@@ -252,6 +261,10 @@ foreach line $lines {
   if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> pin]} {
     set written {}
     set capacitance 0.0
+  } elseif {$pin ne "" && [regexp {^(\s*)direction : input;$} $line -> indent]} {
+    lappend kept $line "${indent}max_transition : $input_slew_limit;"
+    incr limited
+    continue
   } elseif {$pin ne "" && [regexp {^      capacitance : ([0-9.eE+-]+);$} $line -> capacitance]} {
   } elseif {$pin ne "" && $line eq "      timing() \{"} {
     set group [list $line]
@@ -280,6 +293,8 @@ close $handle
 utl::info FLW 9076 [format "%d checks from the inputs, %d constraint arcs raised (most %.1f ps: %s), %d added" \
   $checks $raised $largest $largest_arc $added]
 utl::info FLW 9077 "$copied clock to output arcs set to the late paths and copied for the early ones"
+if {!$limited} { utl::error FLW 9078 "no input pin found in $model for its slew limit" }
+utl::info FLW 9079 "$limited input pins limited to $input_slew_limit ps of slew"
 
 if {$corner eq "slow"} {
   set lef $views/$::env(DESIGN_NAME).lef

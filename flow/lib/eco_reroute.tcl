@@ -71,8 +71,10 @@ foreach line $lines {
   set dbnet [$block findNet [get_full_name $net]]
   if {$dbnet eq "NULL" || [$dbnet getSigType] in {CLOCK POWER GROUND}} continue
   if {[string match clknet* [$dbnet getName]]} continue
-  # A tile's inputs have no slew limit in its timing view, and their nets
-  # run over the tiles, where no buffer can stand (runs/release_4.rst).
+  # A tile input's net runs over the tiles, where no buffer can stand
+  # (runs/release_4.rst), so it is counted and left here. Its limit is in the
+  # tile's timing view (flow/lib/abstract.tcl), so the clock stage's repair
+  # buffers these nets at placement, and the sign-off reads what is left.
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     incr block_loads
     continue
