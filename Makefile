@@ -163,13 +163,16 @@ TOP := $(BUILD)/turriff_qr
 
 # The synthesis stage's database takes the tile's abstract, which the later
 # stages keep, so its hash holds the abstract (signoff_make_2 kept an earlier
-# one, and the lef check failed).
+# one, and the lef check failed). The floorplan and placement stages time the
+# top with the tile's slow and fast Liberty views, so their hashes hold those
+# views too: the inputs' slew limits of 976b7e4 changed what the placement's
+# repair does, and a built top would otherwise have kept its old placement.
 $(TOP)/hash/synth: FORCE | $(TILE)/final/handoff.stamp
 	$(call hash,$@,$(DONT_USE_SYNTH) $(call config_until,turriff_qr,floorplan),$(RTL) flow/turriff_qr/func.sdc flow/turriff_qr/flow.sdc flow/lib/memories.sh $(TILE)/final/qr_tile.lef)
 $(TOP)/hash/floorplan: FORCE | $(TILE)/final/handoff.stamp
-	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,placement),flow/turriff_qr/tiles.tcl flow/turriff_qr/pins.tcl flow/turriff_qr/pin_order.txt flow/turriff_qr/pdn.tcl $(SCAN) $(TILE)/final/qr_tile.lef)
-$(TOP)/hash/place: FORCE
-	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,clock tree),flow/turriff_qr/func.sdc $(SCAN) flow/turriff_qr/scan_stitch.tcl flow/turriff_qr/post_global_place.tcl flow/lib/place_report.tcl)
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,placement),flow/turriff_qr/tiles.tcl flow/turriff_qr/pins.tcl flow/turriff_qr/pin_order.txt flow/turriff_qr/pdn.tcl $(SCAN) $(TILE)/final/qr_tile.lef $(TILE)/final/qr_tile_slow.lib $(TILE)/final/qr_tile_fast.lib)
+$(TOP)/hash/place: FORCE | $(TILE)/final/handoff.stamp
+	$(call hash,$@,$(DONT_USE) $(call config_until,turriff_qr,clock tree),flow/turriff_qr/func.sdc $(SCAN) flow/turriff_qr/scan_stitch.tcl flow/turriff_qr/post_global_place.tcl flow/lib/place_report.tcl $(TILE)/final/qr_tile_slow.lib $(TILE)/final/qr_tile_fast.lib)
 
 $(TOP)/results/1_synth.odb: $(TOP)/hash/synth
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE_SYNTH)" clean_synth
