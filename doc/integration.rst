@@ -56,24 +56,25 @@ each clock pin. The views record the same means without that driver, beside
 each Liberty file (``NAME_CORNER.insertion``).
 
 ===============  ======  ===========================  =====================
-clock            corner  sign-off ``release_4``       views (``make handoff``)
+clock            corner  sign-off ``release_5``       views (``make handoff``)
 ===============  ======  ===========================  =====================
-``clk``          SS      718.1 ps                     703.6 ps
-``clk``          TT      544.3 ps                     535.1 ps
-``clk``          FF      439.5 ps                     433.2 ps
-``axi_aclk``     SS      703.7 ps                     691.2 ps
-``axi_aclk``     TT      490.8 ps                     483.3 ps
-``axi_aclk``     FF      369.0 ps                     363.9 ps
+``clk``          SS      801.3 ps                     786.8 ps
+``clk``          TT      615.6 ps                     606.5 ps
+``clk``          FF      501.3 ps                     495.0 ps
+``axi_aclk``     SS      708.8 ps                     695.7 ps
+``axi_aclk``     TT      494.6 ps                     486.8 ps
+``axi_aclk``     FF      372.4 ps                     367.1 ps
 ===============  ======  ===========================  =====================
 
-These figures are from the top of build ``release_4`` (commit 3221bee), its
-sign-off and the views that ``make turriff_qr-handoff`` wrote from it. The
-port registers of ``clk`` lie within 46.3 ps of their mean at SS, against
-the 58.8 ps that the port budgets allow. ``axi_aclk`` is balanced to the
-top's registers that cross to it, not to the mean of ``clk``. The top of
-``release_3`` (commit 392eb10) had 762.2, 585.5 and 477.3 ps for ``clk``
-in its sign-off; the top was rebuilt from its floorplan for ``release_4``,
-and only the figures above hold for it.
+These figures are from the top of build ``release_5`` (commit 976b7e4, built
+by ``make`` from an empty build folder), its sign-off and the views that
+``make turriff_qr-handoff`` wrote from it. The port registers of ``clk`` lie
+within 32.2 ps of their mean at SS, against the 58.8 ps that the port
+budgets allow. ``axi_aclk`` is balanced to the top's registers that cross to
+it, not to the mean of ``clk``. The top of ``release_4`` (commit 3221bee)
+had 718.1, 544.3 and 439.5 ps for ``clk`` in its sign-off, and that of
+``release_3`` (392eb10) 762.2, 585.5 and 477.3 ps; the top was built again
+for ``release_5``, and only the figures above hold for it.
 
 The tile's mean arrival at its registers is 293.6 ps at SS, 217.7 ps at TT
 and 174.5 ps at FF in the tile's sign-off of builds ``release_2`` and
@@ -205,6 +206,16 @@ typical extraction standing in for others. The mode constraints are written
 back by ``write_sdc`` from the timer after the committed constraints are read,
 so each port delay names its reference register (``-reference_pin``) and the
 file can be read without the sign-off helpers.
+
+Every input pin of a timing view carries a slew limit (``max_transition``) of
+320 ps, the limit of the cells behind it (the kit libraries'
+``default_max_transition`` at all three corners), added by
+``flow/lib/abstract.tcl`` since ``write_timing_model`` writes none. The level
+above must keep the slew at each input within it. Before this limit, 58 inputs
+of the tiles in the top of release_4 were over 320 ps at SS (worst 777 ps),
+read by no check. In release_5, built with the limit, one input is over it
+(392.4 ps at SS at ``u_tile7/din_data[62]``), read by the sign-off's
+``electrical`` check and the project's ``flat_slew`` check.
 
 Checks on the views
 -------------------

@@ -28,3 +28,5 @@ release_3 tile,qr_tile,routed and signed off by make from a clean checkout (6_fi
 release_3 top,turriff_qr,routed and signed off by make from a clean checkout (6_final; SIGNOFF FAIL on two stale pending rows; open: ir slack clocks electrical; twelve threads),2.8,0.0,11.4,-1.3,0 (global route),0 router; 0 deck,8350,194987,,64778,1.2,2026-12-25,392eb10
 release_4 top (1590c95),turriff_qr,routed again in a session of its own after the repair routing stopped at 361 violations (6_final; sign-off FAIL only on a stale pending row; open: ir clocks electrical; twelve threads; rebuilt from the floorplan at 41789ac),7.6,0.0,4.0,0.4,0 (global route),0 router; 0 deck,8223,194987,,63655,0.9,2026-12-25,1590c95
 release_4 top (3221bee),turriff_qr,11 slew buffers and routed again (6_final; SIGNOFF OPEN 27 passed; open: ir (tool row) and clocks (one pin); every own check passes; twelve threads; from the database of 1590c95's repair step),7.6,0.0,4.0,0.4,0 (global route),0 router; 0 deck,8224,194987,,63666,0.9,2026-12-25,3221bee
+release_5 tile,qr_tile,routed and signed off by make from an empty build folder (6_final; SIGNOFF PASS 28 passed; release bars SIGNOFF PASS 29; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-25,976b7e4
+release_5 top,turriff_qr,routed by make from an empty build folder (6_final; SIGNOFF FAIL 25 passed; failed: slack (hold FF -1.8 ps) and electrical (1 tile input at 392.4 ps); open: ir (tool row) and clocks (13 pins); own checks 12 of 14; twelve threads),2.3,0.0,6.9,-1.8,0 (global route),0 router; 0 deck,8330,194987,,64825,1.9,2026-12-25,976b7e4
