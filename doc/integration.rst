@@ -353,13 +353,18 @@ the check failed. After, none was, and it passed at all three corners::
 The views stay pessimistic at input setup by up to 1.2 ps, because a setup arc
 counts from the port and the level above adds its driver once more.
 
-The top's views of build ``release_4`` were compared in the same way
-(run ``view_ports_release_4_top``, 1,180 ports at each corner), and no view
-was optimistic by more than 1.0 ps at any corner, as in ``release_3``. The
-worst at FF::
+The top's views of build ``release_5`` (976b7e4) were compared in the same
+way (run ``view_ports_release_5_top``, 1,180 ports at each corner), and no
+view was optimistic by more than 1.0 ps at any corner, as in ``release_3``
+and ``release_4``; the most was 0.4 ps, at input hold at SS. The worst at
+FF::
 
-  view_ports fast input_hold   full    33.1 (mat_in_data[482]) view    33.1 (mat_in_data[482]) most optimistic by 0.1
+  view_ports fast input_hold   full    34.0 (mat_in_data[31]) view    34.1 (mat_in_data[31]) most optimistic by 0.1
   PASS view_ports fast 1180 ports, no view optimistic by more than 1.0 ps
+
+In the same build ``make check-handoff`` (run ``check_handoff_release_5``)
+passed: the withdrawn-shape check on both hand-off folders, the views timed
+on their ports at each corner, and the tile's views against its full run.
 
 Still open:
 
