@@ -88,3 +88,110 @@ proc move_clock_strays {block stray_distance} {
   utl::info FLW 9133 "$moved stray clock sinks moved to a nearer leaf"
   return $moved
 }
+
+# Wide leaves: a leaf whose registers spread wider than the clustering asked.
+#
+# In release_5 (runs/release_5.rst) the tree builder, given a clustering
+# diameter of 50 um, left clknet_2_1__leaf_clock_channel_2_net, a BUFx24 at
+# (422.6, 163.6) um, driving 13 registers of u_star from x 329 to 477 um.
+# Every one of them read 69 to 76.2 ps of clock slew at TT against 60 ps at
+# sign-off, the only clock pins over the limit. The stray rule above found
+# no other leaf near them, since they were that leaf's whole cluster.
+#
+# Here, after the tree and before the stray rule, the registers of each leaf
+# net whose registers span more than max_span in x or y are grouped, in
+# order of x, into groups no wider than diameter either way. The group
+# nearest the leaf's driver stays on it; every other group gets a copy of
+# the driver (same cell, same input net) at the group's centre. The copies
+# stand on the same level of the tree as the driver, and the balance below
+# counts their registers in the same tree.
+
+proc split_wide_leaves {block max_span diameter} {
+  set dbu [$block getDefUnits]
+  set limit [expr {$max_span * $dbu}]
+  set width [expr {$diameter * $dbu}]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend leaves $net
+  }
+  set copies 0
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap s $sinks {lindex $s 0}]
+    set ys [lmap s $sinks {lindex $s 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx <= $limit && $dy <= $limit} continue
+    # groups in order of x, each within diameter in x and in y
+    set groups {}
+    set group {}
+    foreach sink [lsort -integer -index 0 $sinks] {
+      if {[llength $group]} {
+        set x0 [lindex $group 0 0]
+        set gy [concat [lmap s $group {lindex $s 1}] [lindex $sink 1]]
+        if {[lindex $sink 0] - $x0 > $width || [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy] > $width} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    if {[llength $groups] < 2} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set centres {}
+    set keep 0
+    set best ""
+    set index 0
+    foreach group $groups {
+      set cx [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 0}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
+      lappend centres [list $cx $cy]
+      set d [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+      if {$best eq "" || $d < $best} {
+        set best $d
+        set keep $index
+      }
+      incr index
+    }
+    set input [[$inst findITerm A] getNet]
+    set master [$inst getMaster]
+    utl::info FLW 9134 "[$net getName]: [llength $sinks] registers over [format %.1f [expr {double($dx) / $dbu}]] by [format %.1f [expr {double($dy) / $dbu}]] um in [llength $groups] groups"
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $keep} continue
+      set name clock_split_$copies
+      set copy [odb::dbInst_create $block $master $name]
+      [$copy findITerm A] connect $input
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$copy findITerm Y] connect $output
+      foreach sink [lindex $groups $index] {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lassign [lindex $centres $index] cx cy
+      $copy setLocation [expr {int($cx) - [$master getWidth] / 2}] [expr {int($cy)}]
+      $copy setPlacementStatus PLACED
+      utl::info FLW 9135 "$name: [llength [lindex $groups $index]] registers of [$net getName] at [format %.1f [expr {double($cx) / $dbu}]], [format %.1f [expr {double($cy) / $dbu}]] um"
+      incr copies
+    }
+  }
+  utl::info FLW 9136 "$copies copies of leaf drivers for wide leaves"
+  return $copies
+}

@@ -3,9 +3,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-# registers far from their leaf driver move to a nearer leaf (clock_strays.tcl)
+# leaves wider than the clustering asked are split, and registers far from
+# their leaf driver move to a nearer leaf (clock_strays.tcl)
 source [file join [file dirname [info script]] clock_strays.tcl]
-if {[move_clock_strays $block 60]} {
+set split_copies [split_wide_leaves $block 60 50]
+if {[move_clock_strays $block 60] || $split_copies} {
   estimate_parasitics -placement
 }
 
