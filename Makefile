@@ -236,13 +236,20 @@ $(TOP)/results/5_route.odb: $(TOP)/results/5_5_eco_clock.odb $(TOP)/hash/eco_rep
 # cuts' resistance and made in place; they route nothing. Where the repair
 # step's routing left violations, the top is then routed again in a session
 # of its own (flow/lib/eco_reroute.tcl).
+# Hold endpoints under HOLD_MARGIN ps at the fast corner alone, as the
+# sign-off times them, are listed in a session of their own and buffered in
+# the last routing (flow/lib/eco_hold_list.tcl).
+HOLD_MARGIN := 8
 $(TOP)/hash/final: FORCE
-	$(call hash,$@,,flow/lib/eco_final_swaps.tcl flow/lib/eco_final_apply.tcl flow/lib/eco_reroute.tcl)
+	$(call hash,$@,HOLD_MARGIN=$(HOLD_MARGIN),flow/lib/eco_final_swaps.tcl flow/lib/eco_final_apply.tcl flow/lib/eco_hold_list.tcl flow/lib/eco_reroute.tcl)
 
 $(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb $(TOP)/hash/final
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_swaps.tcl RUN_LOG_NAME_STEM=5_7_final_swaps
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_apply.tcl RUN_LOG_NAME_STEM=5_7_final_apply
-	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl RUN_LOG_NAME_STEM=5_8_eco_reroute
+	$(call orfs,turriff_qr) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_hold_list.tcl RUN_LOG_NAME_STEM=5_8_hold_list \
+	  HOLD_LIST=$(TOP)/results/5_8_hold_list.txt HOLD_LIST_MARGIN=$(HOLD_MARGIN)
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl RUN_LOG_NAME_STEM=5_8_eco_reroute \
+	  HOLD_LIST=$(TOP)/results/5_8_hold_list.txt HOLD_LIST_MARGIN=$(HOLD_MARGIN)
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(TOP)/results/6_final.gds: $(TOP)/results/6_final.odb

@@ -21,6 +21,24 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # two of them over (run slew_41789ac_probe). Each such load now gets a
 # buffer of its own half-way along the net.
 #
+# A tile input near its limit gets a buffer too, in the rows beside the
+# tile's pin on the side of the net's driver. In release_5 (runs/release_5.rst)
+# u_tile7/din_data[62] read 392.4 ps at SS at sign-off: its net ran from a
+# BUFx16f in the strip at (630.5, 24.0) um up 138 um of M3 in the lane east
+# of u_tile6, then 50 um of M4 in the channel to the pin, and the buffer
+# half-way along such a net would stand over a tile, where no row is.
+#
+# Hold at the fast corner is given a margin here. In release_5 the last
+# swaps read +2.1 ps of hold where the sign-off, one corner a session with
+# its own extraction, read -1.8 ps at FF on 20 endpoints, all stream inputs
+# into u_distributor's in_data registers, and 244 endpoints under 8 ps.
+# eco_hold_list.tcl lists the endpoints under HOLD_LIST_MARGIN with the fast
+# corner alone loaded, as the sign-off times them (on release_5's routed top
+# it read the same -1.8 ps and the same 244 endpoints, run p6h). Each listed
+# endpoint gets buffers ahead of its pin, one for every 10 ps that it is
+# short, at most three, as far as its setup slack in this session keeps
+# 30 ps a buffer and 20 ps besides; the others are named in the log.
+#
 # The step reads the repair step's report, which the router writes empty
 # when it routed clean. A missing report stops the step, and so does any
 # violation left after this routing.
@@ -72,21 +90,67 @@ foreach line $lines {
   if {$dbnet eq "NULL" || [$dbnet getSigType] in {CLOCK POWER GROUND}} continue
   if {[string match clknet* [$dbnet getName]]} continue
   # A tile input's net runs over the tiles, where no buffer can stand
-  # (runs/release_4.rst), so it is counted and left here. Its limit is in the
-  # tile's timing view (flow/lib/abstract.tcl), so the clock stage's repair
-  # buffers these nets at placement, and the sign-off reads what is left.
+  # half-way (runs/release_4.rst): its buffer goes beside the pin.
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     incr block_loads
+    lappend loads [list $pin $dbnet [lindex $line 2] tile]
     continue
   }
-  lappend loads [list $pin $dbnet [lindex $line 2]]
+  lappend loads [list $pin $dbnet [lindex $line 2] wire]
 }
-utl::info FLW 9089 "[llength $loads] data loads over [format %.0f $margin_limit] ps at SS, and $block_loads tile inputs left"
+utl::info FLW 9089 "[llength $loads] data loads over [format %.0f $margin_limit] ps at SS, $block_loads of them tile inputs"
 set_max_transition $limit [current_design]
+
+# endpoints under the hold margin at the fast corner alone, in func
+set hold_margin $::env(HOLD_LIST_MARGIN)
+set hold_step 10.0
+set setup_per_buffer 30.0
+set setup_keep 20.0
+set slew_pins {}
+foreach item $loads {
+  dict set slew_pins [get_full_name [lindex $item 0]] 1
+}
+set holds {}
+set hold_short 0
+# the list of eco_hold_list.tcl, timed at the fast corner alone
+set handle [open $::env(HOLD_LIST)]
+set hold_lines [split [string trimright [read $handle] \n] \n]
+close $handle
+foreach line $hold_lines {
+  if {$line eq ""} continue
+  set fields [split $line \t]
+  if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
+    utl::error FLW 9142 "unparsed line of $::env(HOLD_LIST): $line"
+  }
+  lassign $fields name slack
+  if {[dict exists $slew_pins $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    utl::warn FLW 9095 "$name: hold [format %.1f $slack] ps, not a cell pin, left"
+    incr hold_short
+    continue
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+    utl::warn FLW 9095 "$name: hold [format %.1f $slack] ps, not a cell pin, left"
+    incr hold_short
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  set count [expr {min(3, int(ceil(($hold_margin - $slack) / $hold_step)))}]
+  while {$count > 0 && $setup - $count * $setup_per_buffer < $setup_keep} { incr count -1 }
+  if {$count == 0} {
+    utl::warn FLW 9096 "$name: hold [format %.1f $slack] ps, setup [format %.1f $setup] ps leaves no room, left"
+    incr hold_short
+    continue
+  }
+  lappend holds [list $pin $db_pin $slack $count]
+}
+utl::info FLW 9097 "[llength $holds] endpoints under [format %.0f $hold_margin] ps of hold take buffers, $hold_short left"
 
 set touched {}
 set added {}
-if {[llength $loads]} {
+if {[llength $loads] || [llength $holds]} {
   set status {}
   foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
@@ -95,7 +159,7 @@ if {[llength $loads]} {
   global_route -start_incremental
   set n 0
   foreach item $loads {
-    lassign $item pin dbnet slew
+    lassign $item pin dbnet slew kind
     set driver {}
     foreach iterm [$dbnet getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -110,6 +174,26 @@ if {[llength $loads]} {
     set units [$block getDefUnits]
     set x [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4.0 / $units}]
     set y [expr {([$a yMin] + [$a yMax] + [$b yMin] + [$b yMax]) / 4.0 / $units}]
+    if {$kind eq "tile"} {
+      # 3 um outside the tile's edge nearest the pin, level with the driver
+      # along that edge, within the tile's extent
+      set box [[$load_iterm getInst] getBBox]
+      set px [expr {([$b xMin] + [$b xMax]) / 2.0}]
+      set py [expr {([$b yMin] + [$b yMax]) / 2.0}]
+      set dx [expr {([$a xMin] + [$a xMax]) / 2.0}]
+      set dy [expr {([$a yMin] + [$a yMax]) / 2.0}]
+      set edges [list \
+        [list [expr {$py - [$box yMin]}] south] [list [expr {[$box yMax] - $py}] north] \
+        [list [expr {$px - [$box xMin]}] west] [list [expr {[$box xMax] - $px}] east]]
+      set edge [lindex [lsort -real -index 0 $edges] 0 1]
+      set out [expr {3.0 * $units}]
+      switch $edge {
+        south { set y [expr {([$box yMin] - $out) / $units}]; set x [expr {max([$box xMin], min([$box xMax], $dx)) / $units}] }
+        north { set y [expr {([$box yMax] + $out) / $units}]; set x [expr {max([$box xMin], min([$box xMax], $dx)) / $units}] }
+        west { set x [expr {([$box xMin] - $out) / $units}]; set y [expr {max([$box yMin], min([$box yMax], $dy)) / $units}] }
+        east { set x [expr {([$box xMax] + $out) / $units}]; set y [expr {max([$box yMin], min([$box yMax], $dy)) / $units}] }
+      }
+    }
     set name eco_slew_$n
     # The resizer names the buffer in the load's module and appends a number.
     set made [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
@@ -125,8 +209,36 @@ if {[llength $loads]} {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
     }
-    utl::info FLW 9092 "[get_full_name $pin] at $slew ps: [$inst getName] at [format %.1f $x], [format %.1f $y] um"
+    utl::info FLW 9092 "[get_full_name $pin] at $slew ps ($kind): [$inst getName] at [format %.1f $x], [format %.1f $y] um"
     incr n
+  }
+  # hold buffers, a chain ahead of each endpoint, beside its register
+  set h 0
+  foreach item $holds {
+    lassign $item pin db_pin slack count
+    lassign [[$db_pin getInst] getLocation] x y
+    set x [expr {$x / double([$block getDefUnits])}]
+    set y [expr {$y / double([$block getDefUnits])}]
+    set target [get_full_name $pin]
+    dict set touched [[$db_pin getNet] getName] [$db_pin getNet]
+    for {set k 0} {$k < $count} {incr k} {
+      set name eco_hold_$h
+      set made [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
+                  -load_pins [list $target] -location [list $x $y] \
+                  -buffer_name $name -net_name ${name}_net]
+      set inst [sta::sta_to_db_inst $made]
+      if {$inst eq "NULL" || ![string match *${name}* [$inst getName]]} {
+        utl::error FLW 9098 "hold buffer $name for [get_full_name $pin] was not made"
+      }
+      lappend added $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+      }
+      set target [get_full_name $made]/A
+      incr h
+    }
+    utl::info FLW 9099 "[get_full_name $pin] at [format %.1f $slack] ps of hold: $count buffers"
   }
   # Only the new buffers move; they keep two sites from their neighbours, as
   # in the repair step.

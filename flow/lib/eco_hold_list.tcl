@@ -1,0 +1,35 @@
+# Hold endpoints of the routed top under a margin, timed as the sign-off
+# times them: the fast corner alone in this session, on the extraction of
+# the last swaps (which change no wire), with the block's own constraints.
+#
+# The port budgets count from the register whose clock arrival is nearest
+# the mean (at_mean_arrival, 'signoff help timing'). With both corners in
+# one session that register is chosen nearest the mean at both, and on the
+# routed top of release_5 (runs/release_5.rst) the two-corner session of
+# the last swaps read +2.1 ps of hold, and no stream input under 10 ps,
+# where the sign-off read -1.8 ps at FF on 20 stream inputs into
+# u_distributor's in_data registers and 244 endpoints under 8 ps.
+#
+# Writes HOLD_LIST: one line an endpoint, its pin and its hold slack in ps,
+# for eco_reroute.tcl, which buffers them.
+set margin $::env(HOLD_LIST_MARGIN)
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(RESULTS_DIR)/5_7_final_swaps.spef
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 9140 "hold at the fast corner alone: [format %.1f $worst] ps"
+set lines {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+  lappend lines "[get_full_name [get_property $path endpoint]]\t[format %.3f [get_property $path slack]]"
+}
+set handle [open $::env(HOLD_LIST) w]
+foreach line $lines { puts $handle $line }
+close $handle
+utl::info FLW 9141 "[llength $lines] endpoints under [format %.1f $margin] ps of hold, listed in $::env(HOLD_LIST)"
