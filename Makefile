@@ -231,6 +231,7 @@ $(TOP)/results/5_route.odb: $(TOP)/results/5_5_eco_clock.odb $(TOP)/hash/eco_rep
 	rm -f $(TOP)/reports/5_6_eco_repair_drc.rpt
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair \
 	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef
+	cp $(TOP)/results/5_route.odb $(TOP)/results/5_6_repaired.odb
 
 # The last threshold-voltage swaps are judged on the repaired top with the
 # cuts' resistance and made in place; they route nothing. Where the repair
@@ -243,7 +244,10 @@ HOLD_MARGIN := 8
 $(TOP)/hash/final: FORCE
 	$(call hash,$@,HOLD_MARGIN=$(HOLD_MARGIN),flow/lib/eco_final_swaps.tcl flow/lib/eco_final_apply.tcl flow/lib/eco_hold_list.tcl flow/lib/eco_reroute.tcl)
 
+# The last steps rewrite 5_route.odb in place, so they start from the
+# repair step's copy: run again, they would read their own output.
 $(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb $(TOP)/hash/final
+	cp $(TOP)/results/5_6_repaired.odb $(TOP)/results/5_route.odb
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_swaps.tcl RUN_LOG_NAME_STEM=5_7_final_swaps
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_apply.tcl RUN_LOG_NAME_STEM=5_7_final_apply
 	$(call orfs,turriff_qr) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_hold_list.tcl RUN_LOG_NAME_STEM=5_8_hold_list \
