@@ -56,25 +56,27 @@ each clock pin. The views record the same means without that driver, beside
 each Liberty file (``NAME_CORNER.insertion``).
 
 ===============  ======  ===========================  =====================
-clock            corner  sign-off ``release_5``       views (``make handoff``)
+clock            corner  sign-off ``release_6``       views (``make handoff``)
 ===============  ======  ===========================  =====================
-``clk``          SS      801.3 ps                     786.8 ps
-``clk``          TT      615.6 ps                     606.5 ps
-``clk``          FF      501.3 ps                     495.0 ps
-``axi_aclk``     SS      708.8 ps                     695.7 ps
-``axi_aclk``     TT      494.6 ps                     486.8 ps
-``axi_aclk``     FF      372.4 ps                     367.1 ps
+``clk``          SS      798.9 ps                     784.4 ps
+``clk``          TT      612.6 ps                     603.4 ps
+``clk``          FF      498.3 ps                     492.0 ps
+``axi_aclk``     SS      707.7 ps                     694.6 ps
+``axi_aclk``     TT      493.6 ps                     485.8 ps
+``axi_aclk``     FF      371.3 ps                     366.0 ps
 ===============  ======  ===========================  =====================
 
-These figures are from the top of build ``release_5`` (commit 976b7e4, built
-by ``make`` from an empty build folder), its sign-off and the views that
-``make turriff_qr-handoff`` wrote from it. The port registers of ``clk`` lie
-within 32.2 ps of their mean at SS, against the 58.8 ps that the port
-budgets allow. ``axi_aclk`` is balanced to the top's registers that cross to
-it, not to the mean of ``clk``. The top of ``release_4`` (commit 3221bee)
-had 718.1, 544.3 and 439.5 ps for ``clk`` in its sign-off, and that of
-``release_3`` (392eb10) 762.2, 585.5 and 477.3 ps; the top was built again
-for ``release_5``, and only the figures above hold for it.
+These figures are from the top of build ``release_6`` (commit 49f5c2d), its
+sign-off and the views that ``make turriff_qr-handoff`` wrote from it. The
+port registers of ``clk`` lie within 26.3 ps of their mean at SS and within
+40.9 ps at FF, against the 58.8 ps that the port budgets allow. ``axi_aclk``
+is balanced at SS to the top's registers that cross to it, not to the mean
+of ``clk``; on the worst crossing path at FF its register is clocked 208 ps before the ``clk`` register, which
+the top's own crossing paths pay for (``runs/release_6.rst``). The top of
+``release_5`` (976b7e4) had 801.3, 615.6 and 501.3 ps for ``clk`` in its
+sign-off, ``release_4`` (3221bee) 718.1, 544.3 and 439.5 ps and
+``release_3`` (392eb10) 762.2, 585.5 and 477.3 ps; only the figures above
+hold for the views of ``release_6``.
 
 The tile's mean arrival at its registers is 293.6 ps at SS, 217.7 ps at TT
 and 174.5 ps at FF in the tile's sign-off of builds ``release_2`` and
@@ -215,7 +217,9 @@ above must keep the slew at each input within it. Before this limit, 58 inputs
 of the tiles in the top of release_4 were over 320 ps at SS (worst 777 ps),
 read by no check. In release_5, built with the limit, one input is over it
 (392.4 ps at SS at ``u_tile7/din_data[62]``), read by the sign-off's
-``electrical`` check and the project's ``flat_slew`` check.
+``electrical`` check and the project's ``flat_slew`` check. In release_6 the
+top's last step buffers such an input beside the tile's pin, and none is
+over it (both checks pass).
 
 Checks on the views
 -------------------
@@ -353,16 +357,16 @@ the check failed. After, none was, and it passed at all three corners::
 The views stay pessimistic at input setup by up to 1.2 ps, because a setup arc
 counts from the port and the level above adds its driver once more.
 
-The top's views of build ``release_5`` (976b7e4) were compared in the same
-way (run ``view_ports_release_5_top``, 1,180 ports at each corner), and no
+The top's views of build ``release_6`` (49f5c2d) were compared in the same
+way (run ``view_ports_release_6_top``, 1,180 ports at each corner), and no
 view was optimistic by more than 1.0 ps at any corner, as in ``release_3``
-and ``release_4``; the most was 0.4 ps, at input hold at SS. The worst at
+to ``release_5``; the most was 0.4 ps, at input hold at SS. The worst at
 FF::
 
-  view_ports fast input_hold   full    34.0 (mat_in_data[31]) view    34.1 (mat_in_data[31]) most optimistic by 0.1
+  view_ports fast input_hold   full    41.1 (s_axi_awvalid) view    41.2 (s_axi_awvalid) most optimistic by 0.1
   PASS view_ports fast 1180 ports, no view optimistic by more than 1.0 ps
 
-In the same build ``make check-handoff`` (run ``check_handoff_release_5``)
+In the same build ``make check-handoff`` (run ``check_handoff_release_6``)
 passed: the withdrawn-shape check on both hand-off folders, the views timed
 on their ports at each corner, and the tile's views against its full run.
 
