@@ -169,7 +169,14 @@ stage again.
 The shift-mode hold miss (``scan_in[19]`` to the SI pins of
 ``col[0].in_data``) is on inputs whose func paths the last step buffered:
 the hold list is timed in func only, and the scan inputs' SI paths were not
-listed. Listing shift-mode endpoints too is the next change of that step.
+listed. A list timed in shift mode would not have caught them either: on
+this build's routed top, extracted as the last swaps extract it, a session
+with the fast corner and ``shift.sdc`` (probe ``p6t``) read -2.2 ps, the
+func miss above, counted from another reference register
+(``u_star/sum_data[187]``, the sign-off's being ``u_norm/u_fma/s2_total[28]``),
+and found no path at all to ``col[0].in_data[31]`` SI, which the sign-off
+times through ``scan_in_gate_19``. Why was not read; the change to the step
+was not committed.
 
 Release bars and views
 ----------------------
