@@ -231,7 +231,11 @@ dict for {name count} $tile_counts {
   }
   utl::info FLW 9069 "$name: [format %.1f [expr {$target - [dict get $tile_times $name]}]] ps before the new mean, $count buffers"
 }
-set axi_root [[$block findBTerm axi_aclk] getNet]
+# axi_aclk's delay goes ahead of the tree below its leaf buffer (its feed
+# copies clk's trunk, turriff_qr/pre_cts.tcl)
+set axi_leaf [$block findInst axi_leaf]
+if {$axi_leaf eq "NULL"} { utl::error FLW 9072 "no axi_leaf buffer" }
+set axi_root [[$axi_leaf findITerm Y] getNet]
 for {set k 0} {$k < $axi_count} {incr k} {
   delay_stage $block $delay_master $axi_root {} eco_axi_delay_$k
   incr added

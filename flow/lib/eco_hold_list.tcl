@@ -23,13 +23,39 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 9140 "hold at the fast corner alone: [format %.1f $worst] ps"
+# Each endpoint keeps its lowest slack of the two passes below.
+set listed {}
+proc list_hold {label margin} {
+  upvar 1 listed listed
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $listed $name] || $slack < [dict get $listed $name]} { dict set listed $name $slack }
+    incr count
+  }
+  utl::info FLW 9140 "hold at the fast corner alone, $label: [format %.1f $worst] ps, $count endpoints under [format %.1f $margin] ps"
+}
+list_hold func $margin
+
+# Shift paths, with scan_en free. In the shift mode's constraints scan_en is
+# held at 1, and OpenSTA then passes no clock edge through a clock gate whose
+# SE is held at 1, so the registers behind the distributor's gates are left
+# untimed there, where the sign-off times them: on the routed top of
+# release_6 (probe p6t) a one-corner session with the shift constraints
+# found u_distributor/col[0].in_data[31]'s SI pin unconstrained, which the
+# sign-off read at -6.4 ps in shift at FF. With scan_en free and the func
+# constraints, the scan inputs' gates pass and the gated registers are
+# clocked, as in the clock stage's hold repair.
+unset_case_analysis [get_ports scan_en]
+list_hold "func with scan_en free" $margin
+
 set lines {}
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-  lappend lines "[get_full_name [get_property $path endpoint]]\t[format %.3f [get_property $path slack]]"
+dict for {name slack} $listed {
+  lappend lines [list $slack "$name\t[format %.3f $slack]"]
 }
 set handle [open $::env(HOLD_LIST) w]
-foreach line $lines { puts $handle $line }
+foreach entry [lsort -real -index 0 $lines] { puts $handle [lindex $entry 1] }
 close $handle
 utl::info FLW 9141 "[llength $lines] endpoints under [format %.1f $margin] ps of hold, listed in $::env(HOLD_LIST)"

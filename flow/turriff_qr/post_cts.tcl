@@ -257,11 +257,19 @@ foreach name [lsort $tiles] {
   }]
 }
 
-# axi_aclk meets the core at the first tap's registers.
+# axi_aclk meets the core at the first tap's registers. Its feed copies
+# clk's way there (pre_cts.tcl), and what is left is balanced ahead of the
+# tree below its leaf buffer, as the leaf trees of clk are.
 set crossing [neighbour_arrival axi_aclk $axi_registers $arrival]
-set root [[$block findBTerm axi_aclk] getNet]
+set axi_leaf [$block findInst axi_leaf]
+if {$axi_leaf eq "NULL"} { utl::error FLW 9095 "no axi_leaf buffer: the clock stage's feed of axi_aclk is missing" }
+set root [[$axi_leaf findITerm Y] getNet]
 incr added [balance axi_aclk {expr {$crossing - [mean_clock_arrival axi_aclk $corner]}} {
-  delay_stage $block $buffer_master $root [$root getITerms] axi_aclk_delay_$stage
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  delay_stage $block $buffer_master $root $loads axi_aclk_delay_$stage
 }]
 utl::info FLW 9084 "$added clock delay buffers"
 global_connect
@@ -352,6 +360,15 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
+# the crossing at both corners: clk's registers next to axi_aclk's against
+# axi_aclk's own
+foreach corner {slow fast} {
+  set corner_arrival {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set corner_arrival [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  utl::info FLW 9096 "$corner: axi_aclk crossing, clk's registers at [format %.1f [neighbour_arrival axi_aclk $axi_registers $corner_arrival]] ps, axi_aclk's at [format %.1f [mean_clock_arrival axi_aclk $corner]] ps"
+}
 foreach corner {slow fast} {
   utl::info FLW 9091 "$corner: mean arrival clk [format %.1f [mean_clock_arrival clk $corner]] ps, axi_aclk [format %.1f [mean_clock_arrival axi_aclk $corner]] ps"
 }

@@ -163,6 +163,54 @@ dict for {index tap_net} $tap_nets {
   lappend leaf_nets $leaf_net
 }
 
+# axi_aclk feed
+# axi_aclk's registers exchange data with clk's registers at the first tap.
+# In release_6 axi_aclk's latency there was a chain of 19 BUFx4 at its pin,
+# balanced at SS: the two clocks reached the crossing registers 1.9 ps apart
+# at SS and 208 ps apart at FF, since clk's latency is partly trunk wire,
+# whose delay changes less between corners than a gate's. Hold at FF then
+# took up to 722 ps (at SS) of hold buffers on a crossing path, and setup at
+# SS missed by 40.8 ps. axi_aclk therefore runs along a copy of clk's way to
+# the first tap: buffers of the trunk's master at the same x positions, four
+# rows above the trunk, with the trunk's wire rule, to a leaf buffer of its
+# own beside the first tap, which drives axi_aclk's registers through the
+# tree that the builder makes below it. The clock stage then balances only
+# what is left, ahead of that leaf tree.
+set axi_net [[$block findBTerm axi_aclk] getNet]
+set axi_loads {}
+foreach iterm [$axi_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend axi_loads $iterm }
+}
+if {![llength $axi_loads]} { utl::error FLW 9106 "axi_aclk drives no register" }
+set clock_y $trunk_y
+set trunk_y [expr {$clock_y + 4 * $row_height}]
+set net $axi_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set net [trunk_buffer axi_feed_$stage [expr {$feed_x + ($middle - $feed_x) * $stage / $stages}] $net]
+}
+set path_taps $taps
+set copies 0
+while {[llength $path_taps] > 1} {
+  set x [expr {([lindex $path_taps 0 1] + [lindex $path_taps end 1]) / 2}]
+  set net [trunk_buffer axi_trunk_[lindex $path_taps 0 0]_[lindex $path_taps end 0] $x $net]
+  set path_taps [lrange $path_taps 0 [expr {[llength $path_taps] / 2 - 1}]]
+  incr copies
+}
+set axi_leaf [odb::dbInst_create $block $trunk_master axi_leaf]
+$axi_leaf setLocation [expr {int([lindex $taps 0 1]) + [$trunk_master getWidth] / 2}] [expr {int($trunk_y)}]
+$axi_leaf setPlacementStatus PLACED
+[$axi_leaf findITerm A] connect $net
+set axi_leaf_net [odb::dbNet_create $block axi_leaf_net]
+$axi_leaf_net setSigType CLOCK
+[$axi_leaf findITerm Y] connect $axi_leaf_net
+foreach iterm $axi_loads {
+  $iterm disconnect
+  $iterm connect $axi_leaf_net
+}
+lappend trunk_cells $axi_leaf
+set trunk_y $clock_y
+utl::info FLW 9107 "axi_aclk: $stages feed buffers and $copies trunk buffers to the first tap, [llength $axi_loads] loads on its leaf"
+
 # Registers and gates go to the column whose middle is nearest, since the
 # taps stand at the tiles' clock pins on the west side of each column.
 proc nearest_tap {x taps} {
@@ -300,7 +348,7 @@ foreach net $trunk_nets {
 set roots {}
 foreach net $leaf_nets { lappend roots [$net getName] }
 foreach gate $gates { lappend roots [[[$gate findITerm GCLK] getNet] getName] }
-lappend roots [[[$block findBTerm axi_aclk] getNet] getName]
+lappend roots [$axi_leaf_net getName]
 # Sinks are clustered within 50 um and long tree wires are buffered every
 # 80 um: in turriff_qr_route_4 a leaf of clock_channel_2's tree drove 11
 # registers over 158 by 71 um from one BUFx24 (clkbuf_2_2__f, x 320 to 479
