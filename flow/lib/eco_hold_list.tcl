@@ -47,8 +47,11 @@ list_hold func $margin
 # found u_distributor/col[0].in_data[31]'s SI pin unconstrained, which the
 # sign-off read at -6.4 ps in shift at FF. With scan_en free and the func
 # constraints, the scan inputs' gates pass and the gated registers are
-# clocked, as in the clock stage's hold repair.
+# clocked, as in the clock stage's hold repair. The paths from scan_en
+# itself, which the sign-off holds constant in both modes, are left out: on
+# that top they put 90 SE pins of u_sequencer under the margin.
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 list_hold "func with scan_en free" $margin
 
 set lines {}
