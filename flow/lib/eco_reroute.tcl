@@ -101,7 +101,8 @@ foreach line $lines {
 utl::info FLW 9089 "[llength $loads] data loads over [format %.0f $margin_limit] ps at SS, $block_loads of them tile inputs"
 set_max_transition $limit [current_design]
 
-# endpoints under the hold margin at the fast corner alone, in func
+# endpoints under the hold margin at the fast corner alone, in func and with
+# scan_en free (eco_hold_list.tcl)
 set hold_margin $::env(HOLD_LIST_MARGIN)
 set hold_step 10.0
 set setup_per_buffer 30.0
@@ -131,8 +132,8 @@ foreach line $hold_lines {
     continue
   }
   set db_pin [sta::sta_to_db_pin $pin]
-  if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
-    utl::warn FLW 9095 "$name: hold [format %.1f $slack] ps, not a cell pin, left"
+  if {$db_pin eq "NULL"} {
+    utl::warn FLW 9095 "$name: hold [format %.1f $slack] ps, not a pin of the block, left"
     incr hold_short
     continue
   }
@@ -212,13 +213,33 @@ if {[llength $loads] || [llength $holds]} {
     utl::info FLW 9092 "[get_full_name $pin] at $slew ps ($kind): [$inst getName] at [format %.1f $x], [format %.1f $y] um"
     incr n
   }
-  # hold buffers, a chain ahead of each endpoint, beside its register
+  # hold buffers, a chain ahead of each endpoint, beside its register, or
+  # for a tile's input 3 um outside the tile's edge nearest its pin (the
+  # sign-off of release_6 read u_tile0/scan_in[0] at -1.6 ps in shift at FF)
   set h 0
   foreach item $holds {
     lassign $item pin db_pin slack count
-    lassign [[$db_pin getInst] getLocation] x y
-    set x [expr {$x / double([$block getDefUnits])}]
-    set y [expr {$y / double([$block getDefUnits])}]
+    set units [expr {double([$block getDefUnits])}]
+    if {[[[$db_pin getInst] getMaster] isBlock]} {
+      set box [[$db_pin getInst] getBBox]
+      set b [$db_pin getBBox]
+      set px [expr {([$b xMin] + [$b xMax]) / 2.0}]
+      set py [expr {([$b yMin] + [$b yMax]) / 2.0}]
+      set edges [list \
+        [list [expr {$py - [$box yMin]}] south] [list [expr {[$box yMax] - $py}] north] \
+        [list [expr {$px - [$box xMin]}] west] [list [expr {[$box xMax] - $px}] east]]
+      set out [expr {3.0 * $units}]
+      switch [lindex [lsort -real -index 0 $edges] 0 1] {
+        south { set x [expr {$px / $units}]; set y [expr {([$box yMin] - $out) / $units}] }
+        north { set x [expr {$px / $units}]; set y [expr {([$box yMax] + $out) / $units}] }
+        west { set x [expr {([$box xMin] - $out) / $units}]; set y [expr {$py / $units}] }
+        east { set x [expr {([$box xMax] + $out) / $units}]; set y [expr {$py / $units}] }
+      }
+    } else {
+      lassign [[$db_pin getInst] getLocation] x y
+      set x [expr {$x / $units}]
+      set y [expr {$y / $units}]
+    }
     set target [get_full_name $pin]
     dict set touched [[$db_pin getNet] getName] [$db_pin getNet]
     for {set k 0} {$k < $count} {incr k} {
