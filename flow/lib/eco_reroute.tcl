@@ -43,6 +43,24 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # when it routed clean. A missing report stops the step, and so does any
 # violation left after this routing.
 
+# An instance named by the router's log. The router escapes every bracket of
+# a name, while the database escapes only those of the module path
+# (u_star/col\[3\].up_data[35]$_DFF_P_): in release_7 the last routing
+# stopped with DRT-1231 on such a pin, and stripping every escape found no
+# instance either. The name is tried as written, stripped, and then against
+# every instance's name stripped.
+proc find_named_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { return $inst }
+  set plain [string map {\\ {}} $name]
+  set inst [$block findInst $plain]
+  if {$inst ne "NULL"} { return $inst }
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $plain} { return $inst }
+  }
+  return NULL
+}
+
 proc drc_count {report} {
   if {![file exists $report]} {
     utl::error FLW 9080 "the routing report $report is missing"
@@ -314,7 +332,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set pin [lindex $pins end]
   set slash [string last / $pin]
-  set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+  set inst [find_named_inst $block [string range $pin 0 [expr {$slash - 1}]]]
   if {$inst eq "NULL"} { utl::error FLW 9085 "DRT-1231 names $pin, whose instance is not in the block" }
   set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 9085 "DRT-1231 names $pin, which has no net" }
