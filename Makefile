@@ -225,7 +225,9 @@ $(TOP)/results/5_5_eco_clock.odb: $(TOP)/results/5_5_eco_swaps.odb $(TOP)/hash/e
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_clock.tcl RUN_LOG_NAME_STEM=5_6_eco_clock \
 	  ECO_ODB=5_5_eco_swaps.odb ECO_SPEF=5_6_eco_swaps.spef
 
-$(TOP)/results/5_route.odb: $(TOP)/results/5_5_eco_clock.odb $(TOP)/hash/eco_repair
+# The repair step's database is kept as 5_6_repaired.odb, which the last
+# steps start from; they rewrite 5_route.odb, so they depend on the copy.
+$(TOP)/results/5_route.odb $(TOP)/results/5_6_repaired.odb &: $(TOP)/results/5_5_eco_clock.odb $(TOP)/hash/eco_repair
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_clock \
 	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef
 	rm -f $(TOP)/reports/5_6_eco_repair_drc.rpt
@@ -246,14 +248,30 @@ $(TOP)/hash/final: FORCE
 
 # The last steps rewrite 5_route.odb in place, so they start from the
 # repair step's copy: run again, they would read their own output.
-$(TOP)/results/6_final.odb: $(TOP)/results/5_route.odb $(TOP)/hash/final
+# Where the last routing ends with violations, eco_reroute.tcl keeps its
+# database as 5_8_eco_reroute_failed.odb and stops; the stamp is then made
+# all the same, and the next step routes that database again in a session
+# of its own (flow/lib/eco_reroute_again.tcl).
+$(TOP)/results/5_8_eco.stamp: $(TOP)/results/5_6_repaired.odb $(TOP)/hash/final
 	cp $(TOP)/results/5_6_repaired.odb $(TOP)/results/5_route.odb
+	rm -f $(TOP)/results/5_8_eco_reroute_failed.odb
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_swaps.tcl RUN_LOG_NAME_STEM=5_7_final_swaps
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_apply.tcl RUN_LOG_NAME_STEM=5_7_final_apply
 	$(call orfs,turriff_qr) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_hold_list.tcl RUN_LOG_NAME_STEM=5_8_hold_list \
 	  HOLD_LIST=$(TOP)/results/5_8_hold_list.txt HOLD_LIST_MARGIN=$(HOLD_MARGIN)
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute.tcl RUN_LOG_NAME_STEM=5_8_eco_reroute \
-	  HOLD_LIST=$(TOP)/results/5_8_hold_list.txt HOLD_LIST_MARGIN=$(HOLD_MARGIN)
+	  HOLD_LIST=$(TOP)/results/5_8_hold_list.txt HOLD_LIST_MARGIN=$(HOLD_MARGIN) \
+	  || test -f $(TOP)/results/5_8_eco_reroute_failed.odb
+	touch $@
+
+$(TOP)/hash/final_again: FORCE
+	$(call hash,$@,,flow/lib/eco_reroute_again.tcl)
+
+$(TOP)/results/6_final.odb: $(TOP)/results/5_8_eco.stamp $(TOP)/hash/final_again
+	if [ -f $(TOP)/results/5_8_eco_reroute_failed.odb ]; then \
+	  $(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute_again.tcl \
+	    RUN_LOG_NAME_STEM=5_8_eco_reroute_again || exit 1; \
+	fi
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(TOP)/results/6_final.gds: $(TOP)/results/6_final.odb
