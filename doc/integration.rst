@@ -56,27 +56,30 @@ each clock pin. The views record the same means without that driver, beside
 each Liberty file (``NAME_CORNER.insertion``).
 
 ===============  ======  ===========================  =====================
-clock            corner  sign-off ``release_6``       views (``make handoff``)
+clock            corner  sign-off ``release_7``       views (``make handoff``)
 ===============  ======  ===========================  =====================
-``clk``          SS      798.9 ps                     784.4 ps
-``clk``          TT      612.6 ps                     603.4 ps
-``clk``          FF      498.3 ps                     492.0 ps
-``axi_aclk``     SS      707.7 ps                     694.6 ps
-``axi_aclk``     TT      493.6 ps                     485.8 ps
-``axi_aclk``     FF      371.3 ps                     366.0 ps
+``clk``          SS      780.3 ps                     763.7 ps
+``clk``          TT      599.9 ps                     589.6 ps
+``clk``          FF      489.4 ps                     482.4 ps
+``axi_aclk``     SS      761.3 ps                     744.6 ps
+``axi_aclk``     TT      564.2 ps                     553.8 ps
+``axi_aclk``     FF      446.5 ps                     439.4 ps
 ===============  ======  ===========================  =====================
 
-These figures are from the top of build ``release_6`` (commit 49f5c2d), its
+These figures are from the top of build ``release_7`` (commit a411830), its
 sign-off and the views that ``make turriff_qr-handoff`` wrote from it. The
-port registers of ``clk`` lie within 26.3 ps of their mean at SS and within
-40.9 ps at FF, against the 58.8 ps that the port budgets allow. ``axi_aclk``
-is balanced at SS to the top's registers that cross to it, not to the mean
-of ``clk``; on the worst crossing path at FF its register is clocked 208 ps before the ``clk`` register, which
-the top's own crossing paths pay for (``runs/release_6.rst``). The top of
-``release_5`` (976b7e4) had 801.3, 615.6 and 501.3 ps for ``clk`` in its
-sign-off, ``release_4`` (3221bee) 718.1, 544.3 and 439.5 ps and
-``release_3`` (392eb10) 762.2, 585.5 and 477.3 ps; only the figures above
-hold for the views of ``release_6``.
+port registers of ``clk`` lie within 22.8 ps of their mean at SS and within
+34.8 ps at FF, against the 58.8 ps that the port budgets allow, and those of
+``axi_aclk`` within 2.7 ps. ``axi_aclk`` is balanced to the top's ``clk``
+registers that cross to it, not to the mean of ``clk``, through a copy of
+``clk``'s trunk, so that the two stand within 17 ps of each other at those
+registers at SS and at FF (``runs/release_7.rst``; 208 ps at FF in
+``release_6``, whose ``axi_aclk`` ran through a chain of buffers). The top of
+``release_6`` (49f5c2d) had 798.9, 612.6 and 498.3 ps for ``clk`` in its
+sign-off, ``release_5`` (976b7e4) 801.3, 615.6 and 501.3 ps, ``release_4``
+(3221bee) 718.1, 544.3 and 439.5 ps and ``release_3`` (392eb10) 762.2,
+585.5 and 477.3 ps; only the figures above hold for the views of
+``release_7``.
 
 The tile's mean arrival at its registers is 293.6 ps at SS, 217.7 ps at TT
 and 174.5 ps at FF in the tile's sign-off of builds ``release_2`` and
@@ -219,7 +222,7 @@ read by no check. In release_5, built with the limit, one input is over it
 (392.4 ps at SS at ``u_tile7/din_data[62]``), read by the sign-off's
 ``electrical`` check and the project's ``flat_slew`` check. In release_6 the
 top's last step buffers such an input beside the tile's pin, and none is
-over it (both checks pass).
+over it (both checks pass), as in release_7.
 
 Checks on the views
 -------------------
@@ -357,16 +360,16 @@ the check failed. After, none was, and it passed at all three corners::
 The views stay pessimistic at input setup by up to 1.2 ps, because a setup arc
 counts from the port and the level above adds its driver once more.
 
-The top's views of build ``release_6`` (49f5c2d) were compared in the same
-way (run ``view_ports_release_6_top``, 1,180 ports at each corner), and no
+The top's views of build ``release_7`` (a411830) were compared in the same
+way (run ``view_ports_release_7_top``, 1,180 ports at each corner), and no
 view was optimistic by more than 1.0 ps at any corner, as in ``release_3``
-to ``release_5``; the most was 0.4 ps, at input hold at SS. The worst at
+to ``release_6``; the most was 0.2 ps, at input hold at SS. The worst at
 FF::
 
-  view_ports fast input_hold   full    41.1 (s_axi_awvalid) view    41.2 (s_axi_awvalid) most optimistic by 0.1
+  view_ports fast input_hold   full    48.1 (s_axi_araddr[2]) view    48.2 (s_axi_araddr[2]) most optimistic by 0.1
   PASS view_ports fast 1180 ports, no view optimistic by more than 1.0 ps
 
-In the same build ``make check-handoff`` (run ``check_handoff_release_6``)
+In the same build ``make check-handoff`` (run ``check_handoff_release_7``)
 passed: the withdrawn-shape check on both hand-off folders, the views timed
 on their ports at each corner, and the tile's views against its full run.
 

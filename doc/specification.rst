@@ -738,7 +738,18 @@ copy clocks those registers. The
 far tile's driver keeps the 150 um wire up to the far row off the tile pin's
 17.5 fF, so the far row is clocked about 30 ps after the near row rather than
 100 ps (placement estimates at SS, run ``turriff_qr_clock_2``). The tree builder builds only the leaf trees below the leaf buffers
-and the clock gates, and ``axi_aclk`` from its pin.
+and the clock gates, and ``axi_aclk``'s tree below its own leaf buffer.
+
+``axi_aclk`` runs along a copy of ``clk``'s way to the first tap: ``BUFx24``
+stages at the x positions of the feed and of the trunk nodes above the
+first tap, four rows above the trunk and with the trunk's wire rule, to a
+leaf buffer of its own beside the first tap, where the AXI registers and the
+``clk`` registers that exchange data with them stand. Its latency is then
+trunk wire and gate delay in about the proportions of ``clk``'s and follows
+it from corner to corner. With a chain of ``BUFx4`` at its pin in place of
+the copy, balanced at SS, the two clocks reached the crossing registers
+1.9 ps apart at SS and 208 ps apart at FF (build ``release_6``); with the
+copy, 16.9 ps and 3.9 ps at the clock stage (build ``release_7``).
 
 A tile's registers stand the tile's recorded insertion delay
 (``qr_tile_<corner>.insertion``) behind its pin, which is more than a leaf
@@ -753,7 +764,8 @@ each leaf and gated tree   the mean arrival at the tiles' registers, pin
 each tile                  the mean arrival at the top's registers that send
                            to it or take from it, less its insertion delay
 ``axi_aclk``               the mean arrival at the ``clk`` registers that
-                           exchange data with the AXI registers
+                           exchange data with the AXI registers, by
+                           buffers between its leaf buffer and its tree
 =========================  ===================================================
 
 Groups are only delayed, never advanced, so a tree that the tree builder made
