@@ -39,8 +39,16 @@ proc eco_route {block touched report} {
     set pin [lindex $pins end]
     set slash [string last / $pin]
     set name [string range $pin 0 [expr {$slash - 1}]]
+    # The router escapes every bracket of a name, the database only those
+    # of the module path (eco_reroute.tcl, release_7).
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} {
+      set plain [string map {\\ {}} $name]
+      foreach candidate [$block getInsts] {
+        if {[string map {\\ {}} [$candidate getName]] eq $plain} { set inst $candidate; break }
+      }
+    }
     if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose instance is not in the block" }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 names $pin, which has no net" }
