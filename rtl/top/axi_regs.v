@@ -50,6 +50,9 @@ module axi_regs (
   localparam ADDR_JOB = 10'h00B;
   localparam ADDR_PANEL_ROWS = 10'h00C;
 
+  // the fields of IRQ_ENABLE: [0] DONE, [1] ERROR, [2] OVERFLOW, [4] NAN
+  localparam [4:0] IRQ_ENABLE_FIELDS = 5'b10111;
+
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
@@ -150,7 +153,7 @@ module axi_regs (
         control_nblk[15:8] <= w_data[15:8];
       end
       if (write_irq_enable & w_strb[0]) begin
-        irq_enable <= w_data[4:0];
+        irq_enable <= w_data[4:0] & IRQ_ENABLE_FIELDS;
       end
       flags_clear <= write_flags ? write_bits[4:0] : 5'd0;
       irq <= |irq_pending;
