@@ -116,9 +116,16 @@ has 3.0 ns of either clock.
 Resets
 ------
 
-Both resets are synchronous and active low, registered at the pin and once
-more on the way to the logic. No port accepts a transfer while the logic
-behind it is in reset.
+Both resets are synchronous and active low, and each is registered at its pin.
+``rst_n`` passes one more register on its way to the core, so the core resets
+at the second rising edge of ``clk`` after the pin is sampled low and runs from
+the second edge after it is sampled high. The stream handshakes
+(``mat_in_ready``, ``res_out_valid`` and the distributor) take ``rst_n`` from
+its pin register and act one ``clk`` edge sooner. ``axi_aresetn`` reaches the
+bus logic, the control registers and ``irq`` from its pin register alone, so
+they reset at the first rising edge of ``axi_aclk`` after the pin is sampled
+low and run from the first edge after it is sampled high. No port accepts a
+transfer while the logic behind it is in reset.
 
 ================  ============  ==========================================
 reset             clock         minimum length

@@ -27,7 +27,7 @@ port                  dir    width  clock     description
 ``s_axi_awvalid``     in     1      axi_aclk
 ``s_axi_awready``     out    1      axi_aclk
 ``s_axi_wdata``       in     32     axi_aclk
-``s_axi_wstrb``       in     4      axi_aclk  byte strobes
+``s_axi_wstrb``       in     4      axi_aclk  byte strobes, honoured: a field is written only where its byte's strobe is set
 ``s_axi_wvalid``      in     1      axi_aclk
 ``s_axi_wready``      out    1      axi_aclk
 ``s_axi_bresp``       out    2      axi_aclk  always OKAY
@@ -57,21 +57,23 @@ moves. ``res_out_valid`` never waits for ``res_out_ready``.
 in the current cycle, so every beat taken goes from the input register straight
 to the tiles. Matrix-in takes up to one beat a cycle. Results-out has an output
 register and one holding entry, with two credits for the tiles' read latency, so
-it gives at most one beat every three cycles.
+it gives at most one beat every three cycles on average, and two beats can move in
+consecutive cycles.
 
 During a panel job the block takes 32 x ROWS/16 beats and then gives
 32 x ROWS/16 + 64 beats. During an update job it takes and gives NBLK x 16 x
-ROWS/16 beats. Block n + 1 is taken only after block n - 1 has been given, so the
-source of matrix-in must not wait for results-out to be taken before it offers
-more of matrix-in than two blocks ahead. Beats offered when no job expects them
+ROWS/16 beats. Block n + 1 is taken only after block n - 1 has been given. Because the results
+of block n leave only once block n + 1 has started, the source of matrix-in must
+offer all of block n + 1 without waiting for the results of block n. Beats offered when no job expects them
 are not taken.
 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Reads of other addresses return
-zero, writes to them are ignored, and every response is OKAY. Bits not listed read
-zero.
+Addresses are byte addresses of 32-bit registers. Address bits [1:0] are ignored,
+so any byte address of a register's word reaches that register; other addresses
+read zero. Writes to other addresses are ignored, and every response is OKAY. Bits
+not listed read zero.
 
 =======  ===================  ========  ======  =====================================================
 offset   name                 domain    access  fields
@@ -80,7 +82,9 @@ offset   name                 domain    access  fields
 0x004    ROWS                 axi_aclk  RW      [9:0] ROWS, default 512
 0x008    NBLK                 axi_aclk  RW      [15:0] NBLK, default 1
 0x00C    IRQ_ENABLE           axi_aclk  RW      [0] DONE, [1] ERROR, [2] OVERFLOW, [4] NAN
-0x010    STATUS               clk       RO      [0] BUSY, [1] PANEL_VALID, [2] MODE of the running or last job
+0x010    STATUS               clk       RO      [0] BUSY, [1] PANEL_VALID, [2] MODE of the running or last job;
+                                                   PANEL_VALID: the V and T of a completed panel job are held,
+                                                   cleared when a panel job starts and by a core reset
 0x014    FLAGS                clk       W1C     [0] DONE, [1] ERROR, [2] OVERFLOW, [4] NAN
 0x018    IRQ_PENDING          clk       RO      FLAGS AND IRQ_ENABLE, bit for bit
 0x020    COLUMN_LOOP_CYCLES   clk       RO      [15:0]
@@ -103,8 +107,16 @@ in one cycle
 START while a job runs                             the job goes on, START is refused and ERROR is set
 START with an illegal ROWS or NBLK, or an update   refused, ERROR is set, nothing else changes
 without a matching panel
+START and the end of a job                         The core takes START at the third rising edge of ``clk``
+                                                   after the ``axi_aclk`` edge at which the later of AW and W
+                                                   was taken, and JOB_CYCLES counts from that edge. A START
+                                                   taken at or before the edge at which the running job's
+                                                   last beat moves is refused with ERROR. One taken at a
+                                                   later edge starts the next job.
 a write and a read of one register accepted in     the read returns the value from before the write
 one cycle
+a read accepted after a write's response           the read sees every effect of that write (the register, a
+                                                   FLAGS clear, ERROR, STATUS.BUSY and IRQ_PENDING)
 AW and W offered in different cycles               the write happens when both have been taken; the order
                                                    in which they arrive is free
 results-out not ready across a block boundary      all tiles wait between blocks; the next block starts when

@@ -276,7 +276,8 @@ Trailing update
 ---------------
 
 For the V of the last panel, ``V(r, i)`` is 0 for r < i, 1.0 for r = i and
-A(r, i) for r > i. A product with a V element of 0 is skipped, not computed.
+A(r, i) for r > i. Products with the zeros of V above the diagonal (r < i) are
+skipped; every stored value of V, zero or not, is multiplied.
 
 #. Phase 1. Each tile forms ``W_t(i, c)`` for i = 0 to 31 and c = 0 to 15 as the
    accumulation over its rows r >= i, in increasing order, of
@@ -472,6 +473,10 @@ The counters read over AXI4-Lite are measured in the core, never computed:
 * JOB_CYCLES: cycles of the last job, from the cycle after its START was taken
   to the cycle in which its last beat moved.
 
+While a job runs, JOB_CYCLES counts from 0, and so does WAIT_CYCLES in an update
+job. COLUMN_LOOP_CYCLES and TRAILING_CYCLES take each loop's and block's length as
+it ends and keep it across jobs of the other kind.
+
 The reference model gives LOOP and the trailing block's length for every ROWS,
 and the testbench compares them with the counters.
 
@@ -499,9 +504,16 @@ core is in reset, its copy of the previous START value follows START, so a START
 level that stands across the end of a core reset starts nothing. Each event of the
 core is held sticky in the core domain until the host clears it.
 
-Each domain has a synchronous, active-low reset that is registered at its pin
-and once more on its way to the logic, so a reset acts from the second rising edge
-after the pin is sampled low and ends two edges after it is sampled high.
+Each domain has a synchronous, active-low reset that is registered at its pin.
+The core reset passes one more register on its way to the tiles, the sequencer, the
+norm unit, the status, the flags and the counters, so that logic resets at the
+second rising edge of ``clk`` after the pin is sampled low and runs from the second
+edge after it is sampled high. The stream handshakes (``mat_in_ready``,
+``res_out_valid`` and the distributor) take ``rst_n`` from its pin register, so
+they act one ``clk`` edge before the rest of the core. ``axi_aresetn`` passes only
+its pin register, so the bus logic, the control registers and ``irq`` reset at the
+first rising edge of ``axi_aclk`` after the pin is sampled low and run from the
+first edge after it is sampled high.
 
 * ``rst_n`` must stay low for at least 16 cycles of ``clk``. A core reset alone
   aborts the job, clears the tiles, the distributor, the status, the flags and the
@@ -623,7 +635,7 @@ halo (14,986 um2). The standard-cell rows end one row (0.27 um) short of that
 halo, where the strip's M5 straps end, because a rail on the halo's edge gets
 no via to M5. At 18 um the strip held 7,640 um2 of cells at placement, and
 at 50% these need 15,280 um2, so the strip was raised to the nearest such
-multiple. The whole core above the strip is a placement blockage of 15%
+multiple. The whole core above the strip is a placement blockage of 5%
 density, which admits the tie cells, repeaters and registers at the far row's
 pins and holds the rest of the top's logic in the strip. Fully blocked
 channels between the tile columns leave the buffers of the far row's nets no
