@@ -17,6 +17,7 @@ module turriff_qr_tb;
 
   localparam int FLAG_DONE = 1;
   localparam int FLAG_ERROR = 2;
+  localparam int FLAG_FIELDS = 32'h17;
 
   localparam int STATUS_BUSY = 1;
   localparam int STATUS_PANEL_VALID = 2;
@@ -664,7 +665,7 @@ module turriff_qr_tb;
 
   task automatic set_irq_enable(input int enable);
     axi_write(ADDR_IRQ_ENABLE, enable);
-    irq_enable = enable;
+    irq_enable = enable & FLAG_FIELDS;
   endtask
 
   // jobs
@@ -1013,9 +1014,9 @@ module turriff_qr_tb;
     axi_write(ADDR_NBLK, 32'h0001_5A5A);
     expect_reg(ADDR_NBLK, 32'h5A5A, "NBLK pattern");
     axi_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
-    expect_reg(ADDR_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE all ones");
+    expect_reg(ADDR_IRQ_ENABLE, 32'h17, "IRQ_ENABLE all ones");
     axi_write(ADDR_IRQ_ENABLE, 32'h0000_000A);
-    expect_reg(ADDR_IRQ_ENABLE, 32'h0A, "IRQ_ENABLE pattern");
+    expect_reg(ADDR_IRQ_ENABLE, 32'h02, "IRQ_ENABLE pattern");
     axi_write(ADDR_CONTROL, 32'hFFFF_FFFE);
     expect_reg(ADDR_CONTROL, 32'h2, "CONTROL with MODE");
     axi_write(ADDR_CONTROL, 0);
@@ -1034,7 +1035,7 @@ module turriff_qr_tb;
     expect_reg(12'h01C, 0, "unused address after a write");
     expect_reg(ADDR_ROWS, 32'h2AA, "ROWS after writes elsewhere");
     expect_reg(ADDR_NBLK, 32'h5A5A, "NBLK after writes elsewhere");
-    irq_enable = 32'h0A;
+    irq_enable = 32'h02;
     check_state(0, "read-only registers after writes");
 
     // byte strobes
@@ -1055,7 +1056,7 @@ module turriff_qr_tb;
     axi_write(ADDR_NBLK, 32'h0000_00CD, 4'b0001);
     expect_reg(ADDR_NBLK, 32'hABCD, "NBLK byte 0");
     axi_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b1110);
-    expect_reg(ADDR_IRQ_ENABLE, 32'h0A, "IRQ_ENABLE without byte 0");
+    expect_reg(ADDR_IRQ_ENABLE, 32'h02, "IRQ_ENABLE without byte 0");
     axi_write(ADDR_ROWS, 32);
     axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'b1110);
     repeat (40) @(posedge clk);
@@ -1155,6 +1156,92 @@ module turriff_qr_tb;
     if (irq !== 0) fail("irq stays high after DONE was cleared");
   endtask
 
+  // listed bits of each register
+  function automatic logic [31:0] listed_bits(input logic [11:0] address);
+    case (address)
+      ADDR_CONTROL: return 32'h3;
+      ADDR_ROWS: return 32'h3FF;
+      ADDR_NBLK: return 32'hFFFF;
+      ADDR_IRQ_ENABLE: return FLAG_FIELDS;
+      ADDR_STATUS: return 32'h7;
+      ADDR_FLAGS: return FLAG_FIELDS;
+      ADDR_IRQ_PENDING: return FLAG_FIELDS;
+      ADDR_COLUMN_LOOP: return 32'hFFFF;
+      ADDR_TRAILING: return 32'hFFFF_FFFF;
+      ADDR_WAIT: return 32'hFFFF_FFFF;
+      ADDR_JOB: return 32'hFFFF_FFFF;
+      ADDR_PANEL_ROWS: return 32'h3FF;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic check_every_register(input int control, input int rows, input int nblk, input int flags, input string what);
+    logic [11:0] addresses [12];
+    int values [12];
+    logic [31:0] data;
+    logic [31:0] unlisted;
+    addresses = '{ADDR_CONTROL, ADDR_ROWS, ADDR_NBLK, ADDR_IRQ_ENABLE, ADDR_STATUS, ADDR_FLAGS, ADDR_IRQ_PENDING,
+                  ADDR_COLUMN_LOOP, ADDR_TRAILING, ADDR_WAIT, ADDR_JOB, ADDR_PANEL_ROWS};
+    values = '{control, rows, nblk, irq_enable, last_mode * STATUS_MODE + panel_valid * STATUS_PANEL_VALID, flags,
+               flags & irq_enable, expect_loop, expect_trailing, expect_wait, expect_job_cycles, panel_rows};
+    for (int i = 0; i < 12; i++) begin
+      axi_read(addresses[i], data);
+      unlisted = data & ~listed_bits(addresses[i]);
+      if (unlisted != 0)
+        fail($sformatf("%s: register %03h reads %08h, with bits %08h that its fields do not list", what, addresses[i], data, unlisted));
+      else if (data !== values[i])
+        fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addresses[i], data, values[i]));
+    end
+    repeat (2) @(posedge axi_aclk);
+    if (irq !== ((flags & irq_enable) != 0)) fail($sformatf("%s: irq is %b with FLAGS %02h and IRQ_ENABLE %02h", what, irq, flags, irq_enable));
+  endtask
+
+  // all ones, then all zeros, to every register
+  task automatic test_register_bits();
+    logic [11:0] addresses [12];
+    logic [31:0] patterns [2];
+    int control;
+    int rows;
+    int nblk;
+    int flags = 0;
+    load_case("rows32");
+    rewind(0);
+    bring_up();
+    run_job(0);
+    run_job(1);
+    control = job_mode[1] * 2;
+    rows = job_rows[1];
+    nblk = job_nblk[1];
+    check_every_register(control, rows, nblk, flags, "after a panel and an update");
+
+    // ROWS and NBLK go first, so that both hold 0 when CONTROL takes all ones and its START is refused
+    addresses = '{ADDR_ROWS, ADDR_NBLK, ADDR_CONTROL, ADDR_IRQ_ENABLE, ADDR_STATUS, ADDR_FLAGS, ADDR_IRQ_PENDING,
+                  ADDR_COLUMN_LOOP, ADDR_TRAILING, ADDR_WAIT, ADDR_JOB, ADDR_PANEL_ROWS};
+    patterns = '{32'hFFFF_FFFF, 32'h0};
+    for (int i = 0; i < 12; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        axi_write(addresses[i], patterns[p]);
+        case (addresses[i])
+          ADDR_CONTROL: begin
+            control = patterns[p] & 32'h2;
+            if (patterns[p][0]) flags |= FLAG_ERROR;
+          end
+          ADDR_ROWS: rows = patterns[p] & 32'h3FF;
+          ADDR_NBLK: nblk = patterns[p] & 32'hFFFF;
+          ADDR_IRQ_ENABLE: irq_enable = patterns[p] & FLAG_FIELDS;
+          ADDR_FLAGS: flags &= ~patterns[p];
+          default: ;
+        endcase
+        repeat (40) @(posedge clk);
+        check_every_register(control, rows, nblk, flags, $sformatf("after %08h written to %03h", patterns[p], addresses[i]));
+      end
+    end
+
+    // the engine still runs
+    rewind(1);
+    run_job(1);
+  endtask
+
   // core reset alone, with the AXI port in use
   task automatic after_core_reset(input string what);
     rewind(0);
@@ -1206,7 +1293,7 @@ module turriff_qr_tb;
     check_state(0, "core reset during an update");
     expect_reg(ADDR_ROWS, 32, "ROWS kept over a core reset");
     expect_reg(ADDR_NBLK, 3, "NBLK kept over a core reset");
-    expect_reg(ADDR_IRQ_ENABLE, 5'h1F, "IRQ_ENABLE kept over a core reset");
+    expect_reg(ADDR_IRQ_ENABLE, 5'h17, "IRQ_ENABLE kept over a core reset");
     refused_start(1, 32, 3, "update after a core reset");
 
     // during matrix-in of a panel
@@ -1475,7 +1562,11 @@ module turriff_qr_tb;
       "waits": test_waits();
       "errors": test_errors();
       "special": test_special();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_register_bits();
+      end
+      "register_bits": test_register_bits();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "both_resets": test_both_resets();
