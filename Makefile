@@ -209,9 +209,9 @@ $(TOP)/results/5_3_fillcell.odb: $(TOP)/results/5_1_grt.odb
 $(TOP)/hash/eco: FORCE
 	$(call hash,$@,,flow/lib/eco.tcl flow/lib/eco_apply.tcl)
 $(TOP)/hash/eco_clock: FORCE
-	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_clock.tcl flow/lib/eco_route.tcl)
+	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_clock.tcl flow/lib/eco_route.tcl flow/lib/eco_reroute_again.tcl)
 $(TOP)/hash/eco_repair: FORCE
-	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl flow/lib/eco_route.tcl)
+	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl flow/lib/eco_route.tcl flow/lib/eco_reroute_again.tcl)
 
 $(TOP)/results/5_5_eco_swaps.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -222,17 +222,28 @@ $(TOP)/results/5_5_eco_swaps.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/ec
 $(TOP)/results/5_5_eco_clock.odb: $(TOP)/results/5_5_eco_swaps.odb $(TOP)/hash/eco_clock
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
 	  ECO_ODB=5_5_eco_swaps.odb ECO_SPEF=5_6_eco_swaps.spef
+	rm -f $(TOP)/reports/5_6_eco_clock_drc.rpt $(TOP)/results/5_6_eco_clock_failed.odb
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_clock.tcl RUN_LOG_NAME_STEM=5_6_eco_clock \
-	  ECO_ODB=5_5_eco_swaps.odb ECO_SPEF=5_6_eco_swaps.spef
+	  ECO_ODB=5_5_eco_swaps.odb ECO_SPEF=5_6_eco_swaps.spef \
+	  || test -f $(TOP)/results/5_6_eco_clock_failed.odb
+	if [ -f $(TOP)/results/5_6_eco_clock_failed.odb ]; then \
+	  $(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute_again.tcl \
+	    RUN_LOG_NAME_STEM=5_6_eco_clock_again AGAIN_STEP=5_6_eco_clock AGAIN_ODB=5_5_eco_clock.odb || exit 1; \
+	fi
 
 # The repair step's database is kept as 5_6_repaired.odb, which the last
 # steps start from; they rewrite 5_route.odb, so they depend on the copy.
 $(TOP)/results/5_route.odb $(TOP)/results/5_6_repaired.odb &: $(TOP)/results/5_5_eco_clock.odb $(TOP)/hash/eco_repair
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract_clock \
 	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef
-	rm -f $(TOP)/reports/5_6_eco_repair_drc.rpt
+	rm -f $(TOP)/reports/5_6_eco_repair_drc.rpt $(TOP)/results/5_6_eco_repair_failed.odb
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair \
-	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef
+	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef \
+	  || test -f $(TOP)/results/5_6_eco_repair_failed.odb
+	if [ -f $(TOP)/results/5_6_eco_repair_failed.odb ]; then \
+	  $(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute_again.tcl \
+	    RUN_LOG_NAME_STEM=5_6_eco_repair_again AGAIN_STEP=5_6_eco_repair AGAIN_ODB=5_route.odb || exit 1; \
+	fi
 	cp $(TOP)/results/5_route.odb $(TOP)/results/5_6_repaired.odb
 
 # The last threshold-voltage swaps are judged on the repaired top with the
@@ -254,7 +265,7 @@ $(TOP)/hash/final: FORCE
 # of its own (flow/lib/eco_reroute_again.tcl).
 $(TOP)/results/5_8_eco.stamp: $(TOP)/results/5_6_repaired.odb $(TOP)/hash/final
 	cp $(TOP)/results/5_6_repaired.odb $(TOP)/results/5_route.odb
-	rm -f $(TOP)/results/5_8_eco_reroute_failed.odb
+	rm -f $(TOP)/results/5_8_eco_reroute_failed.odb $(TOP)/reports/5_8_eco_reroute_drc.rpt
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_swaps.tcl RUN_LOG_NAME_STEM=5_7_final_swaps
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_final_apply.tcl RUN_LOG_NAME_STEM=5_7_final_apply
 	$(call orfs,turriff_qr) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_hold_list.tcl RUN_LOG_NAME_STEM=5_8_hold_list \
@@ -270,7 +281,7 @@ $(TOP)/hash/final_again: FORCE
 $(TOP)/results/6_final.odb: $(TOP)/results/5_8_eco.stamp $(TOP)/hash/final_again
 	if [ -f $(TOP)/results/5_8_eco_reroute_failed.odb ]; then \
 	  $(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute_again.tcl \
-	    RUN_LOG_NAME_STEM=5_8_eco_reroute_again || exit 1; \
+	    RUN_LOG_NAME_STEM=5_8_eco_reroute_again AGAIN_STEP=5_8_eco_reroute AGAIN_ODB=5_route.odb || exit 1; \
 	fi
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 

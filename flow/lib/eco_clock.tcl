@@ -274,7 +274,7 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 source [file join [file dirname $::env(RUN_SCRIPT)] eco_route.tcl]
-eco_route $block $touched $::env(REPORTS_DIR)/5_6_eco_clock_drc.rpt
+eco_route $block $touched $::env(REPORTS_DIR)/5_6_eco_clock_drc.rpt $::env(RESULTS_DIR)/5_6_eco_clock_failed.odb
 
 filler_placement $::env(FILL_CELLS)
 global_connect

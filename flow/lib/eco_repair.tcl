@@ -150,7 +150,7 @@ dict for {name net} $touched {
 
 # routing of the cut nets
 source [file join [file dirname $::env(RUN_SCRIPT)] eco_route.tcl]
-eco_route $block $touched $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt
+eco_route $block $touched $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt $::env(RESULTS_DIR)/5_6_eco_repair_failed.odb
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -43,24 +43,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # when it routed clean. A missing report stops the step, and so does any
 # violation left after this routing.
 
-# An instance named by the router's log. The router escapes every bracket of
-# a name, while the database escapes only those of the module path
-# (u_star/col\[3\].up_data[35]$_DFF_P_): in release_7 the last routing
-# stopped with DRT-1231 on such a pin, and stripping every escape found no
-# instance either. The name is tried as written, stripped, and then against
-# every instance's name stripped.
-proc find_named_inst {block name} {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} { return $inst }
-  set plain [string map {\\ {}} $name]
-  set inst [$block findInst $plain]
-  if {$inst ne "NULL"} { return $inst }
-  foreach inst [$block getInsts] {
-    if {[string map {\\ {}} [$inst getName]] eq $plain} { return $inst }
-  }
-  return NULL
-}
-
 proc drc_count {report} {
   if {![file exists $report]} {
     utl::error FLW 9080 "the routing report $report is missing"
@@ -311,35 +293,15 @@ if {$left == 0 && ![llength $added]} {
 utl::info FLW 9094 "[llength $added] buffers in, [dict size $touched] nets to route, routed again in a new session"
 
 set report $::env(REPORTS_DIR)/5_8_eco_reroute_drc.rpt
-# DRT-1231 can also stop this routing: the net named loses its wires and the
-# routing starts again, at most twice, as in eco_route.tcl.
-for {set attempt 1} {1} {incr attempt} {
-  set log [file rootname $report]_attempt$attempt.log
-  utl::teeFileBegin $log
-  set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-                       -output_drc $report -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  if {$attempt > 2 || ![string match *DRT-1231* $message]} {
+# A DRT-1231 stop keeps the database for a session of its own, as in
+# eco_route.tcl.
+if {[catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+              -output_drc $report -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
     utl::error FLW 9083 "routing again stopped: $message"
   }
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {![llength $pins]} {
-    utl::error FLW 9084 "routing again stopped with DRT-1231, and $log names no pin"
-  }
-  set pin [lindex $pins end]
-  set slash [string last / $pin]
-  set inst [find_named_inst $block [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} { utl::error FLW 9085 "DRT-1231 names $pin, whose instance is not in the block" }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 9085 "DRT-1231 names $pin, which has no net" }
-  set net [$iterm getNet]
-  utl::warn FLW 9075 "routing stopped with DRT-1231 on $pin: net [$net getName] loses its wires, attempt [expr {$attempt + 1}]"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  orfs_write_db $::env(RESULTS_DIR)/5_8_eco_reroute_failed.odb
+  utl::error FLW 9086 "routing again stopped with DRT-1231, database kept as 5_8_eco_reroute_failed.odb"
 }
 
 set left [drc_count $report]

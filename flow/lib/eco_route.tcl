@@ -7,9 +7,15 @@
 # none, and its third round stopped with DRT-1231. A net routed again beside
 # the trunk then keeps only the deck's spacing from it.
 
-# DRT-1231 can name a pin of a net that the ECO did not touch. That net then
-# loses its wires too and the routing starts again, at most twice.
-proc eco_route {block touched report} {
+# DRT-1231 can name a pin of a net that the ECO did not touch. Routing
+# started again in the same session after such a stop stalled or stopped
+# again in every build that tried it (361 violations in release_4, 290 in
+# release_7's last step, 7 in release_8's clock step, and two stops in
+# turn in release_8's repair step), where a new session routed the same
+# database clean in its first round. The database is therefore kept as
+# failed_odb, and make routes it in a session of its own
+# (eco_reroute_again.tcl).
+proc eco_route {block touched report failed_odb} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue
@@ -19,42 +25,12 @@ proc eco_route {block touched report} {
   }
   utl::info FLW 9074 "$cleared nets that keep their wires leave their non-default rule"
 
-  for {set attempt 1} {1} {incr attempt} {
-    set log [file rootname $report]_attempt$attempt.log
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-                         -output_drc $report -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} { return }
-    if {$attempt > 2 || ![string match *DRT-1231* $message]} {
-      error "detailed routing stopped: $message"
-    }
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} {
-      error "detailed routing stopped with DRT-1231, and $log names no pin"
-    }
-    set pin [lindex $pins end]
-    set slash [string last / $pin]
-    set name [string range $pin 0 [expr {$slash - 1}]]
-    # The router escapes every bracket of a name, the database only those
-    # of the module path (eco_reroute.tcl, release_7).
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} {
-      set plain [string map {\\ {}} $name]
-      foreach candidate [$block getInsts] {
-        if {[string map {\\ {}} [$candidate getName]] eq $plain} { set inst $candidate; break }
-      }
-    }
-    if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose instance is not in the block" }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 names $pin, which has no net" }
-    set net [$iterm getNet]
-    utl::warn FLW 9075 "routing stopped with DRT-1231 on $pin: net [$net getName] loses its wires, attempt [expr {$attempt + 1}]"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+                       -output_drc $report -verbose 1} message]
+  if {!$failed} return
+  if {![string match *DRT-1231* $message]} {
+    error "detailed routing stopped: $message"
   }
+  orfs_write_db $failed_odb
+  utl::error FLW 9075 "routing stopped with DRT-1231, database kept as [file tail $failed_odb]"
 }
