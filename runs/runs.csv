@@ -32,3 +32,5 @@ release_5 tile,qr_tile,routed and signed off by make from an empty build folder 
 release_5 top,turriff_qr,routed by make from an empty build folder (6_final; SIGNOFF FAIL 25 passed; failed: slack (hold FF -1.8 ps) and electrical (1 tile input at 392.4 ps); open: ir (tool row) and clocks (13 pins); own checks 12 of 14; twelve threads),2.3,0.0,6.9,-1.8,0 (global route),0 router; 0 deck,8330,194987,,64825,1.9,2026-12-25,976b7e4
 release_6 top,turriff_qr,routed by make on the top's placement redone from its floorplan in a build folder copied from release_5 (6_final; SIGNOFF FAIL 26 passed; failed: slack (setup -40.8 ps on the axi_aclk to clk crossing; hold FF -2.2 ps func and -6.4 ps shift) and clocks (its pending row matched nothing; every clock pin under 60 ps); open: ir (tool row); own checks 12 of 14; twelve threads),-40.8,-162.1,0.1,-6.4,0 (global route),0 router; 0 deck,8323,194987,,64698,2.1,2026-12-26,49f5c2d
 release_7 top,turriff_qr,routed by make on release_6's placement with the clock stage redone (axi_aclk along a copy of clk's trunk) in a build folder copied from release_6 (6_final; SIGNOFF OPEN 28 passed; open: ir (tool row); own checks 14 of 14; twelve threads),3.2,0.0,14.9,12.9,0 (global route),0 router; 0 deck,8341,194987,,64916,1.2,2026-12-26,a411830
+release_8 tile,qr_tile,routed and signed off by make from an empty build folder (6_final; SIGNOFF PASS 27 passed with lock passing in a run of its own; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-26,653bcbb
+release_8 top,turriff_qr,built by make from an empty build folder to the repair step (5_6) and stopped in its routing after two DRT-1231 stops in one session; not signed off; twelve threads,-28.8,,,,0 (global route),not finished,,194987,,,,2026-12-26,653bcbb
