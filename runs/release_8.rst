@@ -111,6 +111,8 @@ ECO step routes once; a ``DRT-1231`` stop keeps the step's database
 (``flow/lib/eco_reroute_again.tcl``), which must end with no violation and
 writes the database that the step would have written.
 
-Probe ``p8a`` ran the repair step and its new session by hand, with the
-Makefile's commands of c42f3f3, on a copy of this build's clock-step
-database (twelve threads, from 23:53).
+Probe ``p8a`` was started on the repair step and its new session by hand,
+with the Makefile's commands of c42f3f3, on a copy of this build's
+clock-step database (twelve threads, from 23:53). The machine stopped while
+it ran and its logs were lost: it gave no result. The change was first run
+under make from an empty build folder in ``release_9``.
