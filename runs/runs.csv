@@ -34,3 +34,5 @@ release_6 top,turriff_qr,routed by make on the top's placement redone from its f
 release_7 top,turriff_qr,routed by make on release_6's placement with the clock stage redone (axi_aclk along a copy of clk's trunk) in a build folder copied from release_6 (6_final; SIGNOFF OPEN 28 passed; open: ir (tool row); own checks 14 of 14; twelve threads),3.2,0.0,14.9,12.9,0 (global route),0 router; 0 deck,8341,194987,,64916,1.2,2026-12-26,a411830
 release_8 tile,qr_tile,routed and signed off by make from an empty build folder (6_final; SIGNOFF PASS 27 passed with lock passing in a run of its own; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-26,653bcbb
 release_8 top,turriff_qr,built by make from an empty build folder to the repair step (5_6) and stopped in its routing after two DRT-1231 stops in one session; not signed off; twelve threads,-28.8,,,,0 (global route),not finished,,194987,,,,2026-12-26,653bcbb
+release_9 tile,qr_tile,routed and signed off by make from an empty build folder (6_final; SIGNOFF PASS 28 passed with lock; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-27,376a1f6
+release_9 top,turriff_qr,built by make from an empty build folder to the clock step (5_6); its DRT-1231 stop was routed clean in a new session by hand with 95f4165's script; stopped in the repair step's routing at the session's end; not signed off; twelve threads,-37.7,,,,0 (global route),not finished,,194987,,,,2026-12-27,376a1f6
