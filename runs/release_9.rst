@@ -86,7 +86,7 @@ database. The repair step (``5_6_eco_repair.log``, from 05:37) read setup
 -37.7 ps and hold -56.0 ps (release_8: -28.8 ps and -35.4 ps), put in 29
 slew buffers and 1,467 hold buffers (``RSZ-0064``: not every hold check
 within margin) and left 2,918 nets to route. It was in its first round of
-routing at 05:47, when the build was stopped at the end of the session,
+routing at 05:46, when the build was stopped at the end of the session,
 within which the top could not reach its sign-off.
 
 Open
