@@ -211,7 +211,7 @@ $(TOP)/hash/eco: FORCE
 $(TOP)/hash/eco_clock: FORCE
 	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_clock.tcl flow/lib/eco_route.tcl flow/lib/eco_reroute_again.tcl)
 $(TOP)/hash/eco_repair: FORCE
-	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl flow/lib/eco_route.tcl flow/lib/eco_reroute_again.tcl)
+	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl flow/lib/eco_route_rounds.tcl flow/lib/eco_reroute_again.tcl)
 
 $(TOP)/results/5_5_eco_swaps.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -255,7 +255,7 @@ $(TOP)/results/5_route.odb $(TOP)/results/5_6_repaired.odb &: $(TOP)/results/5_5
 # the last routing (flow/lib/eco_hold_list.tcl).
 HOLD_MARGIN := 8
 $(TOP)/hash/final: FORCE
-	$(call hash,$@,HOLD_MARGIN=$(HOLD_MARGIN),flow/lib/eco_final_swaps.tcl flow/lib/eco_final_apply.tcl flow/lib/eco_hold_list.tcl flow/lib/eco_reroute.tcl)
+	$(call hash,$@,HOLD_MARGIN=$(HOLD_MARGIN),flow/lib/eco_final_swaps.tcl flow/lib/eco_final_apply.tcl flow/lib/eco_hold_list.tcl flow/lib/eco_reroute.tcl flow/lib/eco_route_rounds.tcl)
 
 # The last steps rewrite 5_route.odb in place, so they start from the
 # repair step's copy: run again, they would read their own output.

@@ -148,9 +148,10 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-# routing of the cut nets
-source [file join [file dirname $::env(RUN_SCRIPT)] eco_route.tcl]
-eco_route $block $touched $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt $::env(RESULTS_DIR)/5_6_eco_repair_failed.odb
+# routing of the cut nets: two rounds here, the rest in a session of its own
+# where violations are left (eco_route_rounds.tcl)
+source [file join [file dirname $::env(RUN_SCRIPT)] eco_route_rounds.tcl]
+eco_route_rounds $block $touched $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt $::env(RESULTS_DIR)/5_6_eco_repair_failed.odb
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -293,22 +293,10 @@ if {$left == 0 && ![llength $added]} {
 utl::info FLW 9094 "[llength $added] buffers in, [dict size $touched] nets to route, routed again in a new session"
 
 set report $::env(REPORTS_DIR)/5_8_eco_reroute_drc.rpt
-# A DRT-1231 stop keeps the database for a session of its own, as in
-# eco_route.tcl.
-if {[catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-              -output_drc $report -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} {
-    utl::error FLW 9083 "routing again stopped: $message"
-  }
-  orfs_write_db $::env(RESULTS_DIR)/5_8_eco_reroute_failed.odb
-  utl::error FLW 9086 "routing again stopped with DRT-1231, database kept as 5_8_eco_reroute_failed.odb"
-}
-
-set left [drc_count $report]
-if {$left > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_8_eco_reroute_failed.odb
-  utl::error FLW 9086 "$left violations left after routing again ($report), database kept as 5_8_eco_reroute_failed.odb"
-}
+# Two rounds here; a DRT-1231 stop or violations left keep the database as
+# 5_8_eco_reroute_failed.odb for a session of its own (eco_route_rounds.tcl).
+source [file join [file dirname $::env(RUN_SCRIPT)] eco_route_rounds.tcl]
+eco_route_rounds $block $touched $report $::env(RESULTS_DIR)/5_8_eco_reroute_failed.odb
 utl::info FLW 9087 "routed again with no violation"
 if {[llength $added]} {
   filler_placement $::env(FILL_CELLS)
