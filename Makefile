@@ -211,7 +211,7 @@ $(TOP)/hash/eco: FORCE
 $(TOP)/hash/eco_clock: FORCE
 	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_clock.tcl flow/lib/eco_route.tcl flow/lib/eco_reroute_again.tcl)
 $(TOP)/hash/eco_repair: FORCE
-	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl flow/lib/eco_route_rounds.tcl flow/lib/eco_reroute_again.tcl)
+	$(call hash,$@,AGAIN_SESSIONS=$(AGAIN_SESSIONS),flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl flow/lib/eco_route_rounds.tcl flow/lib/eco_rounds_again.tcl)
 
 $(TOP)/results/5_5_eco_swaps.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -231,6 +231,19 @@ $(TOP)/results/5_5_eco_clock.odb: $(TOP)/results/5_5_eco_swaps.odb $(TOP)/hash/e
 	    RUN_LOG_NAME_STEM=5_6_eco_clock_again AGAIN_STEP=5_6_eco_clock AGAIN_ODB=5_5_eco_clock.odb || exit 1; \
 	fi
 
+# Where the repair step or the last step leaves violations after its two
+# rounds of routing, it keeps its routed database, and sessions of their own
+# go on from it, two rounds each, up to AGAIN_SESSIONS; a session that ends
+# otherwise than with violations left (FLW-9152) stops the build
+# (flow/lib/eco_route_rounds.tcl, flow/lib/eco_rounds_again.tcl).
+AGAIN_SESSIONS := 4
+again_sessions = for session in $$(seq 1 $(AGAIN_SESSIONS)); do \
+	    $(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_rounds_again.tcl \
+	      RUN_LOG_NAME_STEM=$(1)_again_$$session AGAIN_STEP=$(1) AGAIN_ODB=5_route.odb && break; \
+	    grep -q "FLW-9152" $(TOP)/logs/$(1)_again_$$session.log || exit 1; \
+	    [ $$session -lt $(AGAIN_SESSIONS) ] || exit 1; \
+	  done
+
 # The repair step's database is kept as 5_6_repaired.odb, which the last
 # steps start from; they rewrite 5_route.odb, so they depend on the copy.
 $(TOP)/results/5_route.odb $(TOP)/results/5_6_repaired.odb &: $(TOP)/results/5_5_eco_clock.odb $(TOP)/hash/eco_repair
@@ -241,8 +254,7 @@ $(TOP)/results/5_route.odb $(TOP)/results/5_6_repaired.odb &: $(TOP)/results/5_5
 	  ECO_ODB=5_5_eco_clock.odb ECO_SPEF=5_6_eco.spef \
 	  || test -f $(TOP)/results/5_6_eco_repair_failed.odb
 	if [ -f $(TOP)/results/5_6_eco_repair_failed.odb ]; then \
-	  $(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute_again.tcl \
-	    RUN_LOG_NAME_STEM=5_6_eco_repair_again AGAIN_STEP=5_6_eco_repair AGAIN_ODB=5_route.odb || exit 1; \
+	  $(call again_sessions,5_6_eco_repair); \
 	fi
 	cp $(TOP)/results/5_route.odb $(TOP)/results/5_6_repaired.odb
 
@@ -276,12 +288,11 @@ $(TOP)/results/5_8_eco.stamp: $(TOP)/results/5_6_repaired.odb $(TOP)/hash/final
 	touch $@
 
 $(TOP)/hash/final_again: FORCE
-	$(call hash,$@,,flow/lib/eco_reroute_again.tcl)
+	$(call hash,$@,AGAIN_SESSIONS=$(AGAIN_SESSIONS),flow/lib/eco_rounds_again.tcl)
 
 $(TOP)/results/6_final.odb: $(TOP)/results/5_8_eco.stamp $(TOP)/hash/final_again
 	if [ -f $(TOP)/results/5_8_eco_reroute_failed.odb ]; then \
-	  $(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute_again.tcl \
-	    RUN_LOG_NAME_STEM=5_8_eco_reroute_again AGAIN_STEP=5_8_eco_reroute AGAIN_ODB=5_route.odb || exit 1; \
+	  $(call again_sessions,5_8_eco_reroute); \
 	fi
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 

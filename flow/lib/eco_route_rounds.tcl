@@ -1,6 +1,6 @@
-# Routing of an ECO step in two parts: the step routes its first two rounds,
-# and where violations are left, make routes the database to the end in a
-# session of its own (eco_reroute_again.tcl).
+# Routing of an ECO step in parts: the step routes its first two rounds
+# (iterations 0 and 1), and where violations are left, make goes on in new
+# sessions of two rounds each on the routed database (eco_rounds_again.tcl).
 #
 # Every DRT-1231 stop of the top's ECO routing whose rounds the log shows
 # came at the start of the third round (iteration 2), each time on another
@@ -43,9 +43,10 @@ proc eco_route_rounds {block touched report failed_odb} {
   }
   utl::info FLW 9074 "$cleared nets that keep their wires leave their non-default rule"
 
-  set rounds [expr {min(2, $::env(DETAILED_ROUTE_END_ITERATION))}]
+  # -droute_end_iter 1 runs the rounds 0 and 1; with 2, release_9's repair
+  # step began its third round and stopped there (eco_rounds_again.tcl).
   file delete -force $report
-  set failed [catch {detailed_route -droute_end_iter $rounds \
+  set failed [catch {detailed_route -droute_end_iter 1 \
                        -output_drc $report -verbose 1} message]
   if {$failed} {
     if {![string match *DRT-1231* $message]} {
@@ -56,9 +57,9 @@ proc eco_route_rounds {block touched report failed_odb} {
   }
   set left [eco_route_drc_count $report]
   if {$left == 0} {
-    utl::info FLW 9158 "routed in $rounds rounds with no violation"
+    utl::info FLW 9158 "routed in two rounds with no violation"
     return
   }
   orfs_write_db $failed_odb
-  utl::error FLW 9075 "$left violations left after $rounds rounds, database kept as [file tail $failed_odb] for a session of its own"
+  utl::error FLW 9075 "$left violations left after two rounds, database kept as [file tail $failed_odb] for a session of its own"
 }
