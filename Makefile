@@ -233,7 +233,7 @@ $(TOP)/results/5_5_eco_clock.odb: $(TOP)/results/5_5_eco_swaps.odb $(TOP)/hash/e
 
 # Where the repair step or the last step leaves violations after its two
 # rounds of routing, it keeps its routed database, and sessions of their own
-# go on from it, two rounds each, up to AGAIN_SESSIONS; a session that ends
+# route it to the end, up to AGAIN_SESSIONS; a session that ends
 # otherwise than with violations left (FLW-9152) stops the build
 # (flow/lib/eco_route_rounds.tcl, flow/lib/eco_rounds_again.tcl).
 AGAIN_SESSIONS := 4

@@ -1,17 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Routing of the repair step or the last step continued in a session of its
-# own, two rounds a session, on the database that the step kept
+# own on the routed database that the step kept after its two rounds
 # (eco_route_rounds.tcl). AGAIN_STEP names the step and AGAIN_ODB the
-# database that the step would have written. Where violations are left, the
-# session writes its routes back to the kept database and stops with
-# FLW-9152, and make starts another session on it, up to AGAIN_SESSIONS in
-# all. A DRT-1231 stop fails the step: the router writes nothing back then,
-# and a session on the same database would replay it.
+# database that the step would have written. The session routes to the end
+# (DETAILED_ROUTE_END_ITERATION). Where violations are left, it writes its
+# routes back to the kept database and stops with FLW-9152, and make starts
+# another session on it, up to AGAIN_SESSIONS in all. A DRT-1231 stop fails
+# the step: the router writes nothing back then.
 #
-# -droute_end_iter 1 runs the rounds 0 and 1: with 2, release_9's repair
-# step began the third round (iteration 2) and stopped there with DRT-1231
-# on u_distributor/col[0].out_data[24]$_DFFE_PP_/SE, as without a bound.
+# A new session on a routed database went through the third round where
+# the session of the first routing stopped: release_5's last step (598
+# violations, then 323, 2 and 0) and release_7's (290, then 0). A session
+# bound to two rounds as well did not move: release_9's repair step read
+# 284 violations after its first two rounds, and a second session of two
+# rounds on its routes read 284 after each.
 
 proc drc_count {report} {
   if {![file exists $report]} {
@@ -47,13 +50,14 @@ utl::info FLW 9154 "$cleared nets leave their non-default rule"
 
 set report $::env(REPORTS_DIR)/${step}_again_drc.rpt
 file delete -force $report
-if {[catch {detailed_route -droute_end_iter 1 -output_drc $report -verbose 1} message]} {
+if {[catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+              -output_drc $report -verbose 1} message]} {
   utl::error FLW 9159 "routing in a new session stopped: $message"
 }
 set left [drc_count $report]
 if {$left > 0} {
   orfs_write_db $kept
-  utl::error FLW 9152 "$left violations left after two rounds in a new session ($report), routes written back to [file tail $kept]"
+  utl::error FLW 9152 "$left violations left after routing in a new session ($report), routes written back to [file tail $kept]"
 }
 utl::info FLW 9153 "routed in a new session with no violation"
 

@@ -1,6 +1,6 @@
 # Routing of an ECO step in parts: the step routes its first two rounds
-# (iterations 0 and 1), and where violations are left, make goes on in new
-# sessions of two rounds each on the routed database (eco_rounds_again.tcl).
+# (iterations 0 and 1), and where violations are left, make routes the
+# routed database to the end in new sessions (eco_rounds_again.tcl).
 #
 # Every DRT-1231 stop of the top's ECO routing whose rounds the log shows
 # came at the start of the third round (iteration 2), each time on another
@@ -44,7 +44,8 @@ proc eco_route_rounds {block touched report failed_odb} {
   utl::info FLW 9074 "$cleared nets that keep their wires leave their non-default rule"
 
   # -droute_end_iter 1 runs the rounds 0 and 1; with 2, release_9's repair
-  # step began its third round and stopped there (eco_rounds_again.tcl).
+  # step began its third round and stopped there with DRT-1231 on
+  # u_distributor/col[0].out_data[24]$_DFFE_PP_/SE, as without a bound.
   file delete -force $report
   set failed [catch {detailed_route -droute_end_iter 1 \
                        -output_drc $report -verbose 1} message]
