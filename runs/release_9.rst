@@ -89,14 +89,99 @@ within margin) and left 2,918 nets to route. It was in its first round of
 routing at 05:46, when the build was stopped at the end of the session,
 within which the top could not reach its sign-off.
 
+The build folder survived to the next session, and ``make
+turriff_qr-handoff NUM_CORES=12`` went on from the clock step's database
+at 7eed63a (06:04; the commits since 376a1f6 change only the ECO scripts
+and the records).
+
+Repair step, second session
+---------------------------
+
+The repair step (``5_6_eco_repair.log``, 06:04 to 06:43) read the same
+figures as before (setup -37.7 ps, hold -56.0 ps, 29 slew buffers, 1,467
+hold buffers, 2,918 nets to route). Its routing read 2,099 violations
+after its first round and 284 after its second, and stopped at the start of
+its third::
+
+  [ERROR DRT-1231] Pin u_distributor/col\[0\].out_data\[24\]$_DFFE_PP_/SE does not have access point
+
+Make's new session (95f4165's script, ``5_6_eco_repair_again.log``, 06:45
+to 07:23) read 0 nets under a non-default rule, cut the wires of
+``net15329`` on that pin, read 2,108 and 282 violations and stopped at the
+start of its third round on another pin::
+
+  [ERROR DRT-1231] Pin u_star/first\[0\].u_add/valid_pipe\[0\]$_SDFF_PN0_/D does not have access point
+
+and make ended there. Every stop of the top's ECO routing whose rounds the
+logs show came at the start of the third round (iteration 2), each time on
+another pin. ``pin_access`` on the kept database (a probe run by hand,
+twelve threads) found a preferred access point on every one of its 205,545
+signal pins of standard cells, so the stop does not come from a pin that
+has none. Since the router writes nothing back when it stops, each stop
+lost the step's routing.
+
+From 5f3734d the repair step and the last step route their first two
+rounds only (``flow/lib/eco_route_rounds.tcl``); a routing that ends
+normally leaves its wires in the database. ``-droute_end_iter 2`` still
+began the third round: the step, run again by make (07:28 to 08:08),
+stopped there on the same pin as before. From e53d36a the bound is 1,
+which runs the rounds 0 and 1. The kept database holds the step's state
+before its routing, so that routing was run by hand on it, with the
+Makefile's command, as the first of the new sessions (08:12 to 08:43,
+``5_6_eco_repair_again_1.log``): 2,099 and 284 violations, the step's own
+figures, ending normally with its routes written back. A second session
+of two rounds on those routes read 284 and 284 (08:43 to 09:13). Of the
+284, 185 are shorts on M2, 50 end-of-line keep-outs and 25 spacings; all
+but one lie in the south strip (y 1.4 to 25.4 um), along its whole length
+(x 1.8 to 565.1 um). From 4d84c6c the new sessions route the routed
+database to the end, as release_5's and release_7's last steps did in new
+sessions (598 violations to 323, 2 and 0; 290 to 0). Session 3 (09:14 to
+09:45, ``5_6_eco_repair_again_3.log``), run by hand as the Makefile runs
+it, read 284 violations after its first round and 284 after its second,
+and stopped at the start of its third on the step's own pin::
+
+  [ERROR DRT-1231] Pin u_distributor/col\[0\].out_data\[24\]$_DFFE_PP_/SE does not have access point
+  [ERROR FLW-9159] routing in a new session stopped: DRT-1231
+
+So a new session on a routed database does not pass the third round here,
+as it did in release_5's and release_7's last steps, and the flow at
+4d84c6c has no path through the repair step's routing. The instance
+(SDFHx1, at 72.7, 14.9 um, flipped) abuts an OA21x2 on its right and has
+three free sites on its left; no cell of the repair step stands beside it.
+Its SE net, ``net15329``, was not cut before these sessions; in make's
+new session, where its wires were cut before the routing, the stop named
+another pin.
+
+Hold after the clock step
+-------------------------
+
+The repair step read hold -56.0 ps where release_8's read -35.4 ps. A
+probe timed the swaps' database and the clock step's database on their
+extracted wires (two threads, without the port budgets of the
+constraints, so its slacks differ from the step's). The net
+``u_distributor/col[0].in_clock``, from the input gate of column 0
+(ICGx1 at x 4.6 um) to ``leaf_clock_delay_2`` at x 88.2 um, was under the
+clock stage's non-default rule in the swaps' database and under none in the
+clock step's, whose routing left that rule on the touched nets only
+(``eco_route.tcl``, since 7b4b5db, before release_8): its wire capacitance
+went from 9.35 to 15.39 fF, its slew at SS from 154.0 to 249.0 ps, and the
+delay of ``leaf_clock_delay_2`` from 81.8 to 106.1 ps. With the clock
+step's two delay buffers before that gate, the hold slack at
+``u_distributor/col[0].in_data[3]`` went from +14.0 to -75.3 ps at SS and
+from -5.6 to -47.4 ps at FF. The same net in release_8 was not read (no
+database kept), so whether it accounts for the 20.6 ps between the two
+builds is open.
+
 Open
 ----
 
 * The top of bc9a703's RTL has no routed database to its end and no
-  sign-off run. The next build goes on from this one's clock-step database
-  where the build folder survives, and from an empty folder otherwise.
-* The repair step's hold and setup are worse than release_8's; the clock
-  step's touched clock nets lost their non-default rule in the new session,
-  and its effect on the clock arrivals was not read.
-* The new session has routed one step, by hand with the Makefile's command;
-  it has not yet run under make in the repair and last steps.
+  sign-off run. Its repair step's routing has no path to the end at
+  4d84c6c: every session stops with ``DRT-1231`` at the start of its third
+  round, and sessions bounded to two rounds stay at 284 violations.
+* Why the router stops there is not known (above).
+* The repair step's hold is worse than release_8's; the one net read is
+  above, release_8's state of it was not.
+* The repair step's routing and its sessions in this record were run by
+  hand with the Makefile's command on the kept database, not by make from
+  an empty folder.
