@@ -11,21 +11,21 @@ turriff_qr_place_3,turriff_qr,placement (3_6),-2.6,-12.8,12.0,0.1,,not routed,76
 turriff_qr_cts_1,turriff_qr,clock tree (4_1),0.1,0.0,-196.4,,,not routed,,191411,,,,2026-12-23,af0805b
 qr_tile_drt_1,qr_tile,detailed route (stopped at round 39; 22 violations),,,,,,22 (not final),,,,,,2026-12-23,af0805b
 turriff_qr_cts_2,turriff_qr,clock tree (4_1; hold repair not finished),0.5,,-256.2 (start of repair),,,not routed,,191411,,,,2026-12-23,cf469a0
-qr_tile_route_3,qr_tile,routed and signed off (6_final; ECO of 852 Vt swaps),4.5,0.0,24.9,6.5,,48 router (21 shorts); 14 deck,4216,19565,57.8,34856,0.9,2026-12-23,324232f
+qr_tile_route_3,qr_tile,routed and run through the sign-off (6_final; ECO of 852 Vt swaps),4.5,0.0,24.9,6.5,,48 router (21 shorts); 14 deck,4216,19565,57.8,34856,0.9,2026-12-23,324232f
 turriff_qr_cts_3,turriff_qr,global route (5_1) on the tile's clock-tree views; stopped for the routed views,-76.7,-15143.1,,-123.7 (global route),0 (global route),not routed,,191411,,82731,,2026-12-23,a379297
-turriff_qr_cts_4,turriff_qr,routed and signed off (6_final; 0 router violations; ECO of 1978 Vt swaps),-17.1,-69.3,-142.9,-99.6,0 (global route),0 router; 61847 deck,8692,191411,89.0,70197,2.2,2026-12-23,05104a3
-qr_tile_route_4,qr_tile,routed and signed off (6_final; ECO of 203 Vt swaps),14.5,0.0,34.7,9.9,,7 router (2 shorts); 0 deck,3949,19565,56.5,31118,0.6,2026-12-23,8498c5d
-turriff_qr_route_2,turriff_qr,routed and signed off (6_final; 0 router violations; ECO of 1417 Vt swaps),1.0,0.0,-73.5,-100.1,0 (global route),0 router; 2 deck,8734,194990,54.1,71302,0.9,2026-12-23,74cc6d9
-qr_tile_route_5,qr_tile,routed and signed off (6_final; 0 router violations; ECO of 274 Vt swaps),17.7,0.0,32.0,6.7,,0 router; 0 deck,3915,19565,56.3,30722,0.6,2026-12-23,e906664
+turriff_qr_cts_4,turriff_qr,routed and run through the sign-off (6_final; 0 router violations; ECO of 1978 Vt swaps),-17.1,-69.3,-142.9,-99.6,0 (global route),0 router; 61847 deck,8692,191411,89.0,70197,2.2,2026-12-23,05104a3
+qr_tile_route_4,qr_tile,routed and run through the sign-off (6_final; ECO of 203 Vt swaps),14.5,0.0,34.7,9.9,,7 router (2 shorts); 0 deck,3949,19565,56.5,31118,0.6,2026-12-23,8498c5d
+turriff_qr_route_2,turriff_qr,routed and run through the sign-off (6_final; 0 router violations; ECO of 1417 Vt swaps),1.0,0.0,-73.5,-100.1,0 (global route),0 router; 2 deck,8734,194990,54.1,71302,0.9,2026-12-23,74cc6d9
+qr_tile_route_5,qr_tile,routed and run through the sign-off (6_final; 0 router violations; ECO of 274 Vt swaps),17.7,0.0,32.0,6.7,,0 router; 0 deck,3915,19565,56.3,30722,0.6,2026-12-23,e906664
 qr_tile_route_6,qr_tile,routed (6_final; trial with scan_en free after the tree; partial sign-off),2.5 (flow),,,9.8 (flow),,0 router,,19565,,,,2026-12-24,f39fabf (flow/lib/post_cts.tcl)
-turriff_qr_route_3,turriff_qr,routed and signed off (6_final; 3 router violations; ECO of 983 Vt swaps and 1069 repair cells),-142.0,-6849.4,4.3,-15.6,0 (global route),3 router; 40 deck,8265,194987,87.2 (cells and tiles over the core),63970,1.0,2026-12-24,042ea8e
-turriff_qr_route_4,turriff_qr,routed and signed off (6_final; 0 router violations; ECO of 1046 + 599 Vt swaps, 26 clock delay and 2167 hold buffers),3.6,0.0,15.0,0.8,0 (global route),3 sign-off routing; 0 deck,,194987,,65723,0.9,2026-12-24,c299384
-qr_tile_route_6,qr_tile,routed and signed off by make (6_final; signoff_make_2),2.5,0.0,32.5,9.8,,0 router; 0 deck,3922,19565,56.3,30745,0.5,2026-12-24,c299384
-qr_tile_route_7,qr_tile,routed and signed off (6_final; tile part of tests/signoff.sh; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-24,e8d8134
+turriff_qr_route_3,turriff_qr,routed and run through the sign-off (6_final; 3 router violations; ECO of 983 Vt swaps and 1069 repair cells),-142.0,-6849.4,4.3,-15.6,0 (global route),3 router; 40 deck,8265,194987,87.2 (cells and tiles over the core),63970,1.0,2026-12-24,042ea8e
+turriff_qr_route_4,turriff_qr,routed to its end and judged by the sign-off (6_final; SIGNOFF FAIL with 22 passed in run signoff_make_2; 0 router violations; ECO of 1046 + 599 Vt swaps; 26 clock delay and 2167 hold buffers),3.6,0.0,15.0,0.8,0 (global route),3 sign-off routing; 0 deck,,194987,,65723,0.9,2026-12-24,c299384
+qr_tile_route_6,qr_tile,routed and run through the sign-off by make (6_final; signoff_make_2),2.5,0.0,32.5,9.8,,0 router; 0 deck,3922,19565,56.3,30745,0.5,2026-12-24,c299384
+qr_tile_route_7,qr_tile,routed and run through the sign-off (6_final; tile part of tests/signoff.sh; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-24,e8d8134
 release_2 tile,qr_tile,routed and signed off by make from a clean checkout (6_final; tile part of tests/signoff.sh and --release both SIGNOFF PASS; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-24,4e92f81
 release_2 top,turriff_qr,ECO swaps (5_5_eco_swaps; 0 router violations after 5 rounds; the ECO clock balance stopped at DRT-1231; twelve threads),0.4,,-39.2,,0 (global route),0 router,8236,194987,24.5,63228,1.2,2026-12-25,1924d50
 release_3 tile,qr_tile,routed and signed off by make from a clean checkout (6_final; tile part of tests/signoff.sh and --release both SIGNOFF PASS; six threads; repeats release_2),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-25,7b4b5db
-release_3 top,turriff_qr,routed and signed off by make from a clean checkout (6_final; SIGNOFF FAIL on two stale pending rows; open: ir slack clocks electrical; twelve threads),2.8,0.0,11.4,-1.3,0 (global route),0 router; 0 deck,8350,194987,,64778,1.2,2026-12-25,392eb10
+release_3 top,turriff_qr,routed and run through the sign-off by make from a clean checkout (6_final; SIGNOFF FAIL on two stale pending rows; open: ir slack clocks electrical; twelve threads),2.8,0.0,11.4,-1.3,0 (global route),0 router; 0 deck,8350,194987,,64778,1.2,2026-12-25,392eb10
 release_4 top (1590c95),turriff_qr,routed again in a session of its own after the repair routing stopped at 361 violations (6_final; sign-off FAIL only on a stale pending row; open: ir clocks electrical; twelve threads; rebuilt from the floorplan at 41789ac),7.6,0.0,4.0,0.4,0 (global route),0 router; 0 deck,8223,194987,,63655,0.9,2026-12-25,1590c95
 release_4 top (3221bee),turriff_qr,11 slew buffers and routed again (6_final; SIGNOFF OPEN 27 passed; open: ir (tool row) and clocks (one pin); every own check passes; twelve threads; from the database of 1590c95's repair step),7.6,0.0,4.0,0.4,0 (global route),0 router; 0 deck,8224,194987,,63666,0.9,2026-12-25,3221bee
 release_5 tile,qr_tile,routed and signed off by make from an empty build folder (6_final; SIGNOFF PASS 28 passed; release bars SIGNOFF PASS 29; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-25,976b7e4
