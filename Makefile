@@ -211,7 +211,7 @@ $(TOP)/hash/eco: FORCE
 $(TOP)/hash/eco_clock: FORCE
 	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_clock.tcl flow/lib/eco_route.tcl flow/lib/eco_reroute_again.tcl)
 $(TOP)/hash/eco_repair: FORCE
-	$(call hash,$@,AGAIN_SESSIONS=$(AGAIN_SESSIONS),flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl flow/lib/eco_route_rounds.tcl flow/lib/eco_rounds_again.tcl)
+	$(call hash,$@,AGAIN_SESSIONS=$(AGAIN_SESSIONS),flow/lib/eco_extract.tcl flow/lib/eco_repair.tcl flow/lib/eco_route_whole.tcl flow/lib/eco_rounds_again.tcl)
 
 $(TOP)/results/5_5_eco_swaps.odb: $(TOP)/results/5_3_fillcell.odb $(TOP)/hash/eco
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -231,11 +231,11 @@ $(TOP)/results/5_5_eco_clock.odb: $(TOP)/results/5_5_eco_swaps.odb $(TOP)/hash/e
 	    RUN_LOG_NAME_STEM=5_6_eco_clock_again AGAIN_STEP=5_6_eco_clock AGAIN_ODB=5_5_eco_clock.odb || exit 1; \
 	fi
 
-# Where the repair step or the last step leaves violations after its two
-# rounds of routing, it keeps its routed database, and sessions of their own
-# route it to the end, up to AGAIN_SESSIONS; a session that ends
-# otherwise than with violations left (FLW-9152) stops the build
-# (flow/lib/eco_route_rounds.tcl, flow/lib/eco_rounds_again.tcl).
+# The repair step and the last step route the top as a whole, its clock
+# nets aside. Where violations are left, the step keeps its routed database,
+# and sessions of their own route it to the end, up to AGAIN_SESSIONS; a
+# session that ends otherwise than with violations left (FLW-9152) stops
+# the build (flow/lib/eco_route_whole.tcl, flow/lib/eco_rounds_again.tcl).
 AGAIN_SESSIONS := 4
 again_sessions = for session in $$(seq 1 $(AGAIN_SESSIONS)); do \
 	    $(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_rounds_again.tcl \
@@ -267,7 +267,7 @@ $(TOP)/results/5_route.odb $(TOP)/results/5_6_repaired.odb &: $(TOP)/results/5_5
 # the last routing (flow/lib/eco_hold_list.tcl).
 HOLD_MARGIN := 8
 $(TOP)/hash/final: FORCE
-	$(call hash,$@,HOLD_MARGIN=$(HOLD_MARGIN),flow/lib/eco_final_swaps.tcl flow/lib/eco_final_apply.tcl flow/lib/eco_hold_list.tcl flow/lib/eco_reroute.tcl flow/lib/eco_route_rounds.tcl)
+	$(call hash,$@,HOLD_MARGIN=$(HOLD_MARGIN),flow/lib/eco_final_swaps.tcl flow/lib/eco_final_apply.tcl flow/lib/eco_hold_list.tcl flow/lib/eco_reroute.tcl flow/lib/eco_route_whole.tcl)
 
 # The last steps rewrite 5_route.odb in place, so they start from the
 # repair step's copy: run again, they would read their own output.

@@ -148,10 +148,10 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-# routing of the cut nets: two rounds here, the rest in a session of its own
-# where violations are left (eco_route_rounds.tcl)
-source [file join [file dirname $::env(RUN_SCRIPT)] eco_route_rounds.tcl]
-eco_route_rounds $block $touched $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt $::env(RESULTS_DIR)/5_6_eco_repair_failed.odb
+# routing of the top as a whole, its clock nets aside (eco_route_whole.tcl);
+# where violations are left, sessions of their own go on (eco_rounds_again.tcl)
+source [file join [file dirname $::env(RUN_SCRIPT)] eco_route_whole.tcl]
+eco_route_whole $block $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt $::env(RESULTS_DIR)/5_6_eco_repair_failed.odb
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -293,10 +293,11 @@ if {$left == 0 && ![llength $added]} {
 utl::info FLW 9094 "[llength $added] buffers in, [dict size $touched] nets to route, routed again in a new session"
 
 set report $::env(REPORTS_DIR)/5_8_eco_reroute_drc.rpt
-# Two rounds here; a DRT-1231 stop or violations left keep the database as
-# 5_8_eco_reroute_failed.odb for a session of its own (eco_route_rounds.tcl).
-source [file join [file dirname $::env(RUN_SCRIPT)] eco_route_rounds.tcl]
-eco_route_rounds $block $touched $report $::env(RESULTS_DIR)/5_8_eco_reroute_failed.odb
+# The top is routed as a whole, its clock nets aside (eco_route_whole.tcl);
+# violations left keep the database as 5_8_eco_reroute_failed.odb for
+# sessions of their own (eco_rounds_again.tcl).
+source [file join [file dirname $::env(RUN_SCRIPT)] eco_route_whole.tcl]
+eco_route_whole $block $report $::env(RESULTS_DIR)/5_8_eco_reroute_failed.odb
 utl::info FLW 9087 "routed again with no violation"
 if {[llength $added]} {
   filler_placement $::env(FILL_CELLS)

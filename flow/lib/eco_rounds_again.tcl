@@ -1,20 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Routing of the repair step or the last step continued in a session of its
-# own on the routed database that the step kept after its two rounds
-# (eco_route_rounds.tcl). AGAIN_STEP names the step and AGAIN_ODB the
+# own on the routed database that the step kept with violations left
+# (eco_route_whole.tcl). AGAIN_STEP names the step and AGAIN_ODB the
 # database that the step would have written. The session routes to the end
 # (DETAILED_ROUTE_END_ITERATION). Where violations are left, it writes its
 # routes back to the kept database and stops with FLW-9152, and make starts
 # another session on it, up to AGAIN_SESSIONS in all. A DRT-1231 stop fails
 # the step: the router writes nothing back then.
 #
-# A new session on a routed database went through the third round where
-# the session of the first routing stopped: release_5's last step (598
-# violations, then 323, 2 and 0) and release_7's (290, then 0). A session
-# bound to two rounds as well did not move: release_9's repair step read
-# 284 violations after its first two rounds, and a second session of two
-# rounds on its routes read 284 after each.
+# A new session on a routed database routed release_5's last step from 598
+# violations to 323, 2 and 0, and release_7's from 290 to 0. On release_9's
+# repair step, routed in two rounds to 284 violations, it read 284 and 284
+# and stopped with DRT-1231 at the start of its third round; the steps
+# therefore route the whole top (eco_route_whole.tcl), and these sessions
+# serve only where that leaves violations.
 
 proc drc_count {report} {
   if {![file exists $report]} {
