@@ -152,6 +152,38 @@ Its SE net, ``net15329``, was not cut before these sessions; in make's
 new session, where its wires were cut before the routing, the stop named
 another pin.
 
+Routing the whole top
+---------------------
+
+A probe (``fullroute``, twelve threads, 09:47 to 10:38) loaded the kept
+database with the routes of the two-round sessions, cut the wires of
+every signal net but the clock nets (64,848 nets; the 455 clock nets kept
+theirs) and routed the top again on its guides. It passed the third round
+and ended clean in 48 minutes of routing::
+
+  [INFO FLW-9901] 64848 signal nets lose their wires, 455 clock nets keep theirs
+  [INFO DRT-0199]   Number of violations = 14781.
+  [INFO DRT-0199]   Number of violations = 1451.
+  [INFO DRT-0199]   Number of violations = 835.
+  [INFO DRT-0199]   Number of violations = 30.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-9902] 0 violations left
+
+The top's first detailed routing had read 15,491, 1,972, 1,464 and 20 in
+its first four rounds and ended clean in 64 minutes. From 0a35908 the
+repair step and the last step route the top as a whole in this way
+(``flow/lib/eco_route_whole.tcl``), and new sessions follow only where
+violations are left. The probe's database was put in the build folder as
+the repair step's (``5_route.odb``, ``5_6_repaired.odb``, with its empty
+routing report as the step's) after the hashes were brought up to 0a35908,
+and ``make turriff_qr-handoff NUM_CORES=12`` went on from the last steps at
+10:41. The probe's database is not exactly the one that make would route:
+it started from the routes of the two-round sessions, which may have
+routed some clock nets again; every signal wire was cut in both.
+The last steps were running when this record was written (10:41).
+
 Hold after the clock step
 -------------------------
 
@@ -175,13 +207,16 @@ builds is open.
 Open
 ----
 
-* The top of bc9a703's RTL has no routed database to its end and no
-  sign-off run. Its repair step's routing has no path to the end at
-  4d84c6c: every session stops with ``DRT-1231`` at the start of its third
-  round, and sessions bounded to two rounds stay at 284 violations.
-* Why the router stops there is not known (above).
+* The top of bc9a703's RTL has no signed-off database and no sign-off run
+  in this record. Its last steps were running when this record was written.
+* Why the ECO routing of the cut nets alone stops with ``DRT-1231`` at the
+  start of its third round is not known; the flow from 0a35908 no longer
+  routes that way in the repair and last steps, while the clock step
+  still does (its database stands, and a change to its scripts would route
+  it again).
 * The repair step's hold is worse than release_8's; the one net read is
   above, release_8's state of it was not.
-* The repair step's routing and its sessions in this record were run by
-  hand with the Makefile's command on the kept database, not by make from
-  an empty folder.
+* The repair step's routing in this record was run by hand: its sessions
+  with the Makefile's command on the kept database, and the whole-top
+  routing as a probe whose database stands in for the step's; neither by
+  make from an empty folder.
