@@ -182,7 +182,17 @@ and ``make turriff_qr-handoff NUM_CORES=12`` went on from the last steps at
 10:41. The probe's database is not exactly the one that make would route:
 it started from the routes of the two-round sessions, which may have
 routed some clock nets again; every signal wire was cut in both.
-The last steps were running when this record was written (10:41).
+The last swaps (``5_7_final_swaps.log``, from 10:41) read setup -71.4 ps
+and hold -8.6 ps on the whole-top routing's wires and took setup to
++8.0 ps and hold to -6.1 ps (404 cells swapped, 370 swaps written, SLVT
+1.2%). The hold list at the fast corner alone read -14.1 ps, with 383
+endpoints under the 8.0 ps margin. The last step
+(``5_8_eco_reroute.log``, from about 10:50) found 69 data loads over
+288 ps at SS (no tile input among them), put in 633 buffers for them and
+the 383 hold endpoints, and routed the top as a whole (64,458 signal nets
+cut, 455 clock nets kept, 1,023 nets touched). It was routing when this
+record was written; its end, the GDS, the views and the top's part of
+``make signoff`` were still to come.
 
 Hold after the clock step
 -------------------------
