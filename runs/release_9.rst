@@ -190,9 +190,12 @@ endpoints under the 8.0 ps margin. The last step
 (``5_8_eco_reroute.log``, from about 10:50) found 69 data loads over
 288 ps at SS (no tile input among them), put in 633 buffers for them and
 the 383 hold endpoints, and routed the top as a whole (64,458 signal nets
-cut, 455 clock nets kept, 1,023 nets touched). It was routing when this
-record was written; its end, the GDS, the views and the top's part of
-``make signoff`` were still to come.
+cut, 455 clock nets kept, 1,023 nets touched). Under make, that routing
+passed the third round where the ECO routing of the cut nets alone had
+stopped: 15,225, 1,478, 941, 20, 1 and 1 violations in its first six
+rounds (10:52 to 11:38). It was still routing when this record was
+written (11:39); its end, the GDS, the views and the top's part of ``make
+signoff`` were still to come.
 
 Hold after the clock step
 -------------------------
@@ -229,4 +232,5 @@ Open
 * The repair step's routing in this record was run by hand: its sessions
   with the Makefile's command on the kept database, and the whole-top
   routing as a probe whose database stands in for the step's; neither by
-  make from an empty folder.
+  make from an empty folder. The last step's whole-top routing ran under
+  make.
