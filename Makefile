@@ -290,10 +290,35 @@ $(TOP)/results/5_8_eco.stamp: $(TOP)/results/5_6_repaired.odb $(TOP)/hash/final
 $(TOP)/hash/final_again: FORCE
 	$(call hash,$@,AGAIN_SESSIONS=$(AGAIN_SESSIONS),flow/lib/eco_rounds_again.tcl)
 
-$(TOP)/results/6_final.odb: $(TOP)/results/5_8_eco.stamp $(TOP)/hash/final_again
+# The last step's database, routed to the end, is kept as 5_8_routed.odb,
+# which the last ECO starts from; that ECO rewrites 5_route.odb.
+$(TOP)/results/5_8_routed.odb: $(TOP)/results/5_8_eco.stamp $(TOP)/hash/final_again
 	if [ -f $(TOP)/results/5_8_eco_reroute_failed.odb ]; then \
 	  $(call again_sessions,5_8_eco_reroute); \
 	fi
+	cp $(TOP)/results/5_route.odb $@
+
+# Last ECO on the routed top: the gated trees of the port registers and the
+# data slews, read on the last step's wires; only the nets that it touches
+# are routed again, and where that routing leaves violations or stops, in a
+# session of its own (flow/lib/eco_last.tcl).
+$(TOP)/hash/last: FORCE
+	$(call hash,$@,,flow/lib/eco_extract.tcl flow/lib/eco_last.tcl flow/lib/eco_route.tcl flow/lib/eco_reroute_again.tcl)
+
+$(TOP)/results/5_9_eco_last.stamp: $(TOP)/results/5_8_routed.odb $(TOP)/hash/last
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_eco_extract \
+	  ECO_ODB=5_8_routed.odb ECO_SPEF=5_9_eco_last.spef
+	rm -f $(TOP)/results/5_9_eco_last_failed.odb $(TOP)/reports/5_9_eco_last_drc.rpt
+	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_last.tcl RUN_LOG_NAME_STEM=5_9_eco_last \
+	  ECO_ODB=5_8_routed.odb ECO_SPEF=5_9_eco_last.spef \
+	  || test -f $(TOP)/results/5_9_eco_last_failed.odb
+	if [ -f $(TOP)/results/5_9_eco_last_failed.odb ]; then \
+	  $(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_reroute_again.tcl \
+	    RUN_LOG_NAME_STEM=5_9_eco_last_again AGAIN_STEP=5_9_eco_last AGAIN_ODB=5_route.odb || exit 1; \
+	fi
+	touch $@
+
+$(TOP)/results/6_final.odb: $(TOP)/results/5_9_eco_last.stamp
 	$(call orfs,turriff_qr) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(TOP)/results/6_final.gds: $(TOP)/results/6_final.odb
