@@ -233,7 +233,7 @@ set added {}
 set units [expr {double([$block getDefUnits])}]
 # One buffer a net for its loads over the limit, half-way from the driver to
 # their centre: the loads of one net over the limit are mostly the SE pins of
-# one row of registers (release_9: 24 SE pins of u_distributor/col[1] on
+# one row of registers (release_9: 39 SE pins of u_distributor/col[1] on
 # one net), which one buffer takes off the net's long part. A tile input
 # keeps a buffer of its own beside the tile's edge.
 set groups {}
