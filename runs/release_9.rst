@@ -193,9 +193,99 @@ the 383 hold endpoints, and routed the top as a whole (64,458 signal nets
 cut, 455 clock nets kept, 1,023 nets touched). Under make, that routing
 passed the third round where the ECO routing of the cut nets alone had
 stopped: 15,225, 1,478, 941, 20, 1 and 1 violations in its first six
-rounds (10:52 to 11:38). It was still routing when this record was
-written (11:39); its end, the GDS, the views and the top's part of ``make
-signoff`` were still to come.
+rounds (10:52 to 11:38), and ended clean in its seventh after 49 minutes::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 08:20:18, elapsed time = 00:49:19, memory = 14195.06 (MB), peak = 17789.33 (MB)
+  [INFO FLW-9162] the whole top routed with no violation
+
+The step wrote ``5_route.odb`` (11:38:59); the session then ended and
+make was stopped before it made the step's stamp. In the next session the
+database was read back whole (198,445 instances, 65,936 of 65,999 nets
+with wires), the hashes were brought up to date, the stamp was made by
+hand, and ``make turriff_qr-handoff NUM_CORES=12`` went on from
+``6_1_fill`` (12:08): the final report, the GDS (12:17) and the views.
+
+Sign-off of the last step's top
+-------------------------------
+
+``tests/signoff.sh top`` ran on that top from 12:17 to 13:07 (the tile's
+part stood from the same build folder)::
+
+  SIGNOFF FAIL turriff_qr (not signed off): 26 passed; failed: clocks, electrical; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+  signoff: 12 passed, 2 failed   (missed: flat_slew, signoff_top)
+
+with setup +4.9 ps and hold +5.3 ps (``slack`` passes), 52,470
+synthesized cells, 542,700 um of wire and 560.7 mW (estimate). The two
+failures:
+
+* ``electrical``: one data pin over the 320 ps slew limit in every mode
+  and corner, ``u_star/_1295_/A`` at 388.6 ps at SS (the project's
+  ``flat_slew`` read the same pin). It is the one load of
+  ``u_star/net15199``, 141 um of wire from a BUFx3 at (490, 164) um down
+  to an INVx1 at (490, 23) um. The last step's list of loads over 288 ps,
+  read on the wires before its routing, did not hold it: the whole-top
+  routing gave the net other wires.
+* ``clocks``: the port registers of ``clk`` spread 78.8 ps from their
+  mean at SS against 58.8 ps, 128 of 1,070 over, worst
+  ``u_distributor/col[0].in_data[46]`` at 852.1 ps against a mean of
+  773.2 ps. These are the 128 in_data registers behind column 0's input
+  gate, the tree whose gate output lost the clock stage's non-default rule
+  in the clock step (below) and which carries two of the clock step's
+  delay buffers, put in when it was 67.0 ps early.
+
+``ir`` stays open on its ``tool:`` row (3.05% on VDD, 3.23% on VSS at the
+tile nodes); the project's ``grid_drop_top`` passed. The flow's own final
+report, which times both corners in one session with ``scan_en`` free,
+read setup +4.95 ps and hold -11.45 ps at FF on a stream input into
+``u_distributor/col[0].in_data[87]`` (219 endpoints under 0 ps): its
+budgets count from another register than the sign-off's, which times one
+corner a session (``flow/lib/eco_hold_list.tcl`` says why). A probe with
+the block's constraints on the same wires (``probe3``, both corners, two
+threads) read hold +6.3 ps and setup +4.9 ps.
+
+Last ECO
+--------
+
+A probe (``probe3``, ``p2``) took ``eco_clock_delay_6``, the second of
+the two delay buffers ahead of column 0's input gate, out in the timer:
+the registers' clock came 34 ps earlier at SS, the worst hold of paths
+from them to other registers went from 33.1 to 17.4 ps at FF, the setup
+of paths into them stayed above 319 ps, and the top's worst setup and hold
+did not move. From eb2a27b a last ECO stage (``flow/lib/eco_last.tcl``,
+``5_9_eco_last``) starts from the last step's routed database
+(``5_8_routed.odb``) and its extraction: each gated tree of ``clk`` whose
+port registers stand more than 50 ps (85% of the limit) past the mean of
+all port registers at SS loses the clock step's buffers next to its gate
+while hold and setup allow; the data loads over 288 ps at SS take one
+buffer a net; and only the nets that it touches are routed again.
+Run under make in this build folder at eb2a27b (13:25 to 13:48, twelve
+threads)::
+
+  [INFO FLW-9171] 1069 port registers of clk, mean arrival 786.0 ps at SS, from 738.6 to 852.1 ps
+  [INFO FLW-9172] u_distributor/col\[0\].u_in_gate/u_icg: 128 port registers, latest 66.0 ps past the mean
+  [INFO FLW-9175] u_distributor/col\[0\].u_in_gate/u_icg: eco_clock_delay_6 out (37.6 ps at SS, 17.0 ps at FF; launching hold was 33.1 ps, capturing setup 349.9 ps)
+  [INFO FLW-9176] u_distributor/col\[0\].u_in_gate/u_icg: now 37.8 ps past the mean of 782.2 ps
+  [INFO FLW-9178] 41 data loads over 288 ps at SS
+  [INFO FLW-9182] u_star/net15199: 1 loads over the limit (wire), worst u_star/_1295_/A at 388.6 ps: u_star/eco_last_slew_022324 at 489.8, 93.4 um
+  [INFO FLW-9182] net15384: 39 loads over the limit (wire), worst u_distributor/col[1].out_data[115]$_DFFE_PP_/SE at 318.4 ps: eco_last_slew_122325 at 261.3, 18.4 um
+  [INFO FLW-9182] net13425: 1 loads over the limit (wire), worst u_star/sum_data[178]$_DFF_P_/D at 317.4 ps: eco_last_slew_222326 at 480.1, 93.6 um
+  [INFO FLW-9184] 1 clock buffers out, 3 buffers in, 7 nets to route again
+  [INFO DRT-0199]   Number of violations = 167.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-9186] the touched nets routed with no violation
+
+The ECO routing of seven nets passed the third round here, where the
+routing of the repair step's 2,918 cut nets had stopped at its start. The
+stage's own port-register count (1,069) and mean (786.0 ps) differ from
+the sign-off's (1,070, 773.2 ps): its port registers are those that end a
+timed path from an input or start one to an output, with its own
+extraction. A first trial of the stage in a probe folder (``probe4``,
+four threads), with a buffer for each load rather than each net, put in
+41 buffers and was stopped in its first round. The stage's comment on the
+SE net's loads was corrected after the run (c6b3754: 39, not 24), a
+change that alters the stage's hash.
 
 Hold after the clock step
 -------------------------

@@ -32,6 +32,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # - the data loads over 90% of the 320 ps slew limit at SS take one buffer
 #   a net, half-way from the driver to their centre (a tile input a buffer
 #   of its own beside the tile's edge);
+# - the input paths' endpoints under 32 ps of hold at SS in this session
+#   take hold buffers (below: the flat timing counts their budgets from an
+#   earlier register);
 # - the touched nets alone lose their wires and are routed again
 #   (eco_route.tcl); where violations are left or the router stops, the
 #   database is kept as 5_9_eco_last_failed.odb for a session of its own
@@ -221,7 +224,55 @@ foreach line $lines {
 }
 utl::info FLW 9178 "[llength $loads] data loads over [format %.0f $margin_limit] ps at SS"
 
-if {!$removed && ![llength $loads]} {
+# --- hold of the input paths at SS
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival, 'signoff help timing'), so a tree taken earlier above
+# moves every input path's hold. In release_9, after this stage's first run
+# (runs/release_9.rst), the sign-off read hold +4.6 ps at SS, and the
+# project's flat timing, whose mean holds the tiles' registers too, read
+# -0.2 ps at SS from mat_in_data[419] into u_distributor/col[3].in_data[35],
+# and nine more stream inputs of col[2] and col[3] under 10 ps there, the
+# next at 52.4 ps. Its reference register (u_norm/tau[15]) stood at
+# 715.8 ps at SS, 21.1 ps before this session's (u_distributor/col[1].
+# hold_full at 736.9 ps), which read +20.9 ps on the same path; at FF the two
+# read the same worst hold (+6.3 ps). An input path's endpoint under
+# 32 ps (10 ps beyond that offset) at SS in this session therefore takes
+# one BUFx2 ahead of its pin for every 25 ps that it is short (a BUFx2 gives
+# about 29 ps at SS and 12 ps at FF there), at most three, as far as its
+# setup keeps 30 ps a buffer and 20 ps besides.
+set input_hold_margin 32.0
+set input_hold_step 25.0
+set holds {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner slow \
+                -slack_max $input_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+  dict set holds [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set hold_items {}
+dict for {name slack} $holds {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    utl::warn FLW 9187 "$name: hold [format %.1f $slack] ps at SS, not a cell pin, left"
+    continue
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+    utl::warn FLW 9187 "$name: hold [format %.1f $slack] ps at SS, a tile's pin, left"
+    continue
+  }
+  set count [expr {min(3, int(ceil(($input_hold_margin - $slack) / $input_hold_step)))}]
+  set setup 1e9
+  set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+  if {$path ne ""} { set setup [get_property $path slack] }
+  while {$count > 0 && $setup - 30.0 * $count < 20.0} { incr count -1 }
+  if {$count == 0} {
+    utl::warn FLW 9188 "$name: hold [format %.1f $slack] ps at SS, setup [format %.1f $setup] ps leaves no room, left"
+    continue
+  }
+  lappend hold_items [list $name $db_pin $slack $count]
+}
+utl::info FLW 9189 "[llength $hold_items] input endpoints under [format %.0f $input_hold_margin] ps of hold at SS take buffers"
+
+if {!$removed && ![llength $loads] && ![llength $hold_items]} {
   utl::info FLW 9179 "no tree and no slew to mend, the database is left as it is"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -304,6 +355,33 @@ dict for {key items} $groups {
   }
   utl::info FLW 9182 "[$dbnet getName]: [llength $pins] loads over the limit ($kind), worst [get_full_name $pin] at [format %.1f $worst] ps: [$inst getName] at [format %.1f $x], [format %.1f $y] um"
   incr n
+}
+
+set h 0
+foreach item $hold_items {
+  lassign $item target db_pin slack count
+  lassign [[$db_pin getInst] getLocation] x y
+  set x [expr {$x / $units}]
+  set y [expr {$y / $units}]
+  dict set touched [[$db_pin getNet] getName] [$db_pin getNet]
+  for {set k 0} {$k < $count} {incr k} {
+    set name eco_last_hold_$h
+    set made [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
+                -load_pins [list $target] -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net]
+    set inst [sta::sta_to_db_inst $made]
+    if {$inst eq "NULL" || ![string match *${name}* [$inst getName]]} {
+      utl::error FLW 9190 "hold buffer $name for [lindex $item 0] was not made"
+    }
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+    set target [get_full_name $made]/A
+    incr h
+  }
+  utl::info FLW 9191 "[lindex $item 0] at [format %.1f $slack] ps of hold at SS: $count buffers"
 }
 
 # Only the new buffers move; they keep two sites from their neighbours, as
