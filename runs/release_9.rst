@@ -287,6 +287,48 @@ four threads), with a buffer for each load rather than each net, put in
 SE net's loads was corrected after the run (c6b3754: 39, not 24), a
 change that alters the stage's hash.
 
+Sign-off after the last ECO
+---------------------------
+
+make went on from ``6_1_fill`` (13:50): the final report read setup
++4.86 ps and no slew violation, the GDS stood at 13:56, and the views
+followed. ``tests/signoff.sh top`` ran from 13:57 to 14:49 (a first start
+at 13:49, on the database before the stage, was stopped within a minute)::
+
+  SIGNOFF OPEN turriff_qr (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+  signoff: 13 passed, 1 failed   (missed: flat_timing)
+
+* ``slack``: setup +4.9 ps at SS (``u_norm/u_fma``), hold +4.6 / +7.2 /
+  +3.4 ps at SS / TT / FF in func and the same in shift; the worst hold at
+  SS is ``mat_in_data[419]`` into ``u_distributor/col[3].in_data[35]``.
+* ``clocks``: port skew of ``clk`` 47.9 ps at SS (``col[0].in_data[46]``
+  at 820.3 ps against a mean of 772.4 ps), 37.3 ps at TT, 39.6 ps at FF,
+  none of 1,070 port registers over 58.8 ps; clock pin slew 51.1 ps at TT.
+* ``electrical``: no pin over its slew limit (worst ``place14808/A`` at
+  280.1 ps at SS); ``flat_slew`` passes too.
+* ``routing``, ``drc`` and ``lvs`` pass: 0 router violations, 0 deck
+  markers, 0 shorts and 0 opens of 66,001 nets.
+* ``ir`` open on its ``tool:`` row, 3.05% on VDD and 3.23% on VSS at the
+  tile nodes; the project's ``grid_drop_top`` reads 1.686% on VDD and
+  1.035% on VSS at the tile pins.
+* Figures: 52,470 synthesized cells, 64,743 placed, 542,708 um of wire,
+  560.7 mW (estimate, typical-only SRAM model), SLVT 1.1% (740 cells).
+
+The project's ``flat_timing`` failed: hold -0.2 ps at SS in func and shift
+on the same path as the sign-off's worst, with nine more stream inputs of
+col[2] and col[3] under 10 ps at SS (1.0 to 10.0 ps) and the next at
+52.4 ps; setup +4.9 ps, hold at FF +6.3 ps. Its reference register for the
+input budgets at SS, ``u_norm/tau[15]``, stands at 715.8 ps; in a probe of
+the top alone on the same database (``probe3``, ``p3``, both corners) the
+reference was ``u_distributor/col[1].hold_full`` at 736.9 ps and the same
+path read +20.9 ps, with no input path under 15 ps at SS. Taking col[0]'s
+tree 34 ps earlier lowered the mean that these references follow; before
+the stage (the run from 12:17) ``flat_timing`` had passed.
+
+From 6239759 the last ECO also buffers the input paths' endpoints under
+32 ps of hold at SS in its session (one BUFx2 for every 25 ps short). The
+stage was run again at that commit in the same build folder (from 14:51).
+
 Hold after the clock step
 -------------------------
 
@@ -310,8 +352,10 @@ builds is open.
 Open
 ----
 
-* The top of bc9a703's RTL has no signed-off database and no sign-off run
-  in this record. Its last steps were running when this record was written.
+* The top of bc9a703's RTL reads ``SIGNOFF OPEN`` at eb2a27b (``ir`` on
+  its ``tool:`` row) and fails the project's ``flat_timing`` by 0.2 ps of
+  hold at SS. The stage was run again at 6239759; its result is not in
+  this record.
 * Why the ECO routing of the cut nets alone stops with ``DRT-1231`` at the
   start of its third round is not known; the flow from 0a35908 no longer
   routes that way in the repair and last steps, while the clock step
@@ -323,4 +367,8 @@ Open
   with the Makefile's command on the kept database, and the whole-top
   routing as a probe whose database stands in for the step's; neither by
   make from an empty folder. The last step's whole-top routing ran under
-  make.
+  make, and its stamp was made by hand after the machine stopped; the last
+  ECO ran under make.
+* The views of this build have not been through ``make check-handoff`` or
+  the view timing check, and the top has not been run under the release
+  bars.
