@@ -326,8 +326,62 @@ tree 34 ps earlier lowered the mean that these references follow; before
 the stage (the run from 12:17) ``flat_timing`` had passed.
 
 From 6239759 the last ECO also buffers the input paths' endpoints under
-32 ps of hold at SS in its session (one BUFx2 for every 25 ps short). The
-stage was run again at that commit in the same build folder (from 14:51).
+32 ps of hold at SS in its session (one BUFx2 for every 25 ps short).
+
+Last ECO at 6239759
+-------------------
+
+The stage was run again at that commit in the same build folder. Its first
+start (14:51) was killed by the kernel's OOM killer in its first routing
+round: a waiter script, whose test took the earlier run's GDS and views for
+new ones, had started ``tests/signoff.sh top`` on the database before the
+stage beside it and beside the rebuild at 2d52e9b (below). That sign-off
+was stopped, and the stage started again at 15:12 (twelve threads)::
+
+  [INFO FLW-9175] u_distributor/col\[0\].u_in_gate/u_icg: eco_clock_delay_6 out (37.6 ps at SS, 17.0 ps at FF; launching hold was 33.1 ps, capturing setup 349.9 ps)
+  [INFO FLW-9176] u_distributor/col\[0\].u_in_gate/u_icg: now 37.8 ps past the mean of 782.2 ps
+  [INFO FLW-9178] 41 data loads over 288 ps at SS
+  [INFO FLW-9189] 31 input endpoints under 32 ps of hold at SS take buffers
+  [INFO FLW-9191] u_distributor/col[3].in_data[35]$_DFF_P_/D at 18.2 ps of hold at SS: 1 buffers
+  [INFO FLW-9184] 1 clock buffers out, 34 buffers in, 69 nets to route again
+  [INFO DRT-0199]   Number of violations = 225.
+  [INFO DRT-0199]   Number of violations = 19.
+  [INFO DRT-0199]   Number of violations = 17.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-9186] the touched nets routed with no violation
+
+The clock and slew changes are those of the first run; the 31 hold
+endpoints are stream inputs of col[2] and col[3] from 18.2 to 31.8 ps at SS
+in the stage's session, one BUFx2 each. The routing of 69 nets took 24
+minutes and passed its third round.
+
+make went on to the final report (setup +4.72 ps, no slew violation), the
+GDS and the views, and ``make turriff_qr-handoff`` ended normally (16:00).
+``tests/signoff.sh top`` ran from 15:49 to 16:20::
+
+  SIGNOFF OPEN turriff_qr (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+  signoff: 14 passed, 0 failed
+
+* ``slack``: setup +4.7 ps at SS (``u_norm/u_fma``); hold +11.5 / +14.1 /
+  +3.3 ps at SS / TT / FF in func and the same in shift. The worst hold at
+  SS is now ``u_tile4/dout_data[28]`` into
+  ``u_distributor/col[2].hold_data[28]``; at FF ``mat_in_data[172]`` into
+  ``u_distributor/col[1].in_data[44]``.
+* ``clocks``: port skew of ``clk`` 48.0 ps at SS (``col[0].in_data[46]``
+  at 820.3 ps, mean 772.3 ps), 37.4 ps at TT, 39.5 ps at FF; clock pin slew
+  51.1 ps at TT.
+* ``electrical``: no pin over its limit, worst ``place14808/A`` at
+  280.1 ps at SS.
+* ``routing``, ``drc`` and ``lvs`` pass (0 router violations, 0 deck
+  markers); ``ir`` open on its ``tool:`` row (3.05% VDD, 3.23% VSS);
+  ``grid_drop_top`` 1.686% VDD and 1.035% VSS.
+* Figures: 52,470 synthesized cells, 64,774 placed, 542,773 um of wire,
+  560.7 mW (estimate, typical-only SRAM model), SLVT 1.1% (740 cells).
+
+The project's checks all pass: ``flat_timing`` reads setup +4.7 ps and hold
++12.9 ps at SS (``mat_in_data[304]`` into ``col[2].in_data[48]``) and
++6.3 ps at FF in both modes, and ``flat_slew`` finds no pin over its
+limit.
 
 Hold after the clock step
 -------------------------
@@ -349,13 +403,29 @@ from -5.6 to -47.4 ps at FF. The same net in release_8 was not read (no
 database kept), so whether it accounts for the 20.6 ps between the two
 builds is open.
 
+Rebuild of the top at 2d52e9b
+-----------------------------
+
+To see the top built by make from an empty folder with the whole-top
+routing, a second clone at 2d52e9b (flow as 0a35908) started ``make
+turriff_qr-handoff NUM_CORES=8`` at 12:09 with an empty top folder and a
+copy of this build's tile folder, whose hashes make found current (the
+tile was not rebuilt). It was paused from 13:25 to 13:49 while the last
+ECO routed here. Every figure read so far equals this build's: detailed
+routing 15,491, 1,972, 1,464 and 20 violations in its first rounds and 0
+at its end (1 h 44 min at eight threads, shared), the swaps 1,277 cells
+(SLVT 1.1%), and the clock step 23 delay buffers and 33 nets to route. It
+was in the clock step's routing when this record was written (16:30).
+The clone predates the last ECO stage, which its make does not run; the
+folder is kept for the next session, which can bring the clone up to the
+present commit and let make go on.
+
 Open
 ----
 
-* The top of bc9a703's RTL reads ``SIGNOFF OPEN`` at eb2a27b (``ir`` on
-  its ``tool:`` row) and fails the project's ``flat_timing`` by 0.2 ps of
-  hold at SS. The stage was run again at 6239759; its result is not in
-  this record.
+* The top of bc9a703's RTL reads ``SIGNOFF OPEN`` at 6239759, with ``ir``
+  open on its ``tool:`` row; it is not signed off (only ``SIGNOFF PASS``
+  signs off).
 * Why the ECO routing of the cut nets alone stops with ``DRT-1231`` at the
   start of its third round is not known; the flow from 0a35908 no longer
   routes that way in the repair and last steps, while the clock step
@@ -368,7 +438,10 @@ Open
   routing as a probe whose database stands in for the step's; neither by
   make from an empty folder. The last step's whole-top routing ran under
   make, and its stamp was made by hand after the machine stopped; the last
-  ECO ran under make.
+  ECO ran under make, first at eb2a27b and then at 6239759.
+* The last ECO's hold margin at SS (32 ps) rests on the 21.1 ps between
+  the flat timing's reference register and the top session's in this
+  build; it is not derived in the stage.
 * The views of this build have not been through ``make check-handoff`` or
   the view timing check, and the top has not been run under the release
   bars.

@@ -35,4 +35,4 @@ release_7 top,turriff_qr,routed by make on release_6's placement with the clock 
 release_8 tile,qr_tile,routed and signed off by make from an empty build folder (6_final; SIGNOFF PASS 27 passed with lock passing in a run of its own; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-26,653bcbb
 release_8 top,turriff_qr,built by make from an empty build folder to the repair step (5_6) and stopped in its routing after two DRT-1231 stops in one session; not signed off; twelve threads,-28.8,,,,0 (global route),not finished,,194987,,,,2026-12-26,653bcbb
 release_9 tile,qr_tile,routed and signed off by make from an empty build folder (6_final; SIGNOFF PASS 28 passed with lock; six threads),15.7,0.0,34.3,11.8,,0 router; 0 deck,3930,19565,56.4,30888,0.4,2026-12-27,376a1f6
-release_9 top,turriff_qr,built from an empty build folder at 376a1f6 to the clock step (its DRT-1231 stop routed by a new session by hand with 95f4165's script); the repair step's routing replaced by a whole-top routing probe by hand; the last step under make at 0a35908 (its stamp made by hand after a machine stop); the last ECO under make at eb2a27b (6_final; GDS and views; SIGNOFF OPEN 28 passed; open: ir (tool row); own checks 13 of 14 with flat_timing hold SS -0.2 ps; twelve threads),4.9,0.0,4.6,3.4,0 (global route),0 router; 0 deck,8328,194987,,64743,1.1,2026-12-27,eb2a27b
+release_9 top,turriff_qr,built from an empty build folder at 376a1f6 to the clock step (its DRT-1231 stop routed by a new session by hand with 95f4165's script); the repair step's routing replaced by a whole-top routing probe by hand; the last step under make at 0a35908 (its stamp made by hand after a machine stop); the last ECO under make at eb2a27b and again at 6239759 (6_final; GDS and views; SIGNOFF OPEN 28 passed; open: ir (tool row); own checks 14 of 14; twelve threads),4.7,0.0,11.5,3.3,0 (global route),0 router; 0 deck,8330,194987,,64774,1.1,2026-12-27,6239759
