@@ -383,6 +383,16 @@ The project's checks all pass: ``flat_timing`` reads setup +4.7 ps and hold
 +6.3 ps at FF in both modes, and ``flat_slew`` finds no pin over its
 limit.
 
+The views were then checked in the same folder (16:27 to 16:47, four
+threads): ``make check-handoff`` (run ``check_handoff_release_9``) passed,
+with no withdrawn shape in either hand-off folder and the tile's views
+within 1.0 ps of its full run at every port and corner, and
+``tests/checks/view_ports.sh turriff_qr`` (run ``view_ports_release_9_top``)
+passed on 1,180 ports at the slow, typical and fast corners::
+
+  view_ports slow input_hold   full    71.2 (mat_in_data[304]) view    70.5 (mat_in_data[392]) most optimistic by 0.2
+  PASS view_ports turriff_qr at slow typical fast
+
 Hold after the clock step
 -------------------------
 
@@ -442,6 +452,4 @@ Open
 * The last ECO's hold margin at SS (32 ps) rests on the 21.1 ps between
   the flat timing's reference register and the top session's in this
   build; it is not derived in the stage.
-* The views of this build have not been through ``make check-handoff`` or
-  the view timing check, and the top has not been run under the release
-  bars.
+* The top has not been run under the release bars.
