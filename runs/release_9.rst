@@ -1,5 +1,5 @@
 Build release_9: both levels from an empty build folder at 376a1f6
-=================================================================
+==================================================================
 
 The build ran in a fresh clone at 376a1f6 with an empty build folder, both
 levels from their RTL: ``make $PWD/build/signoff_all/tile.stamp
